@@ -1,0 +1,4 @@
+// Supply and corner cell model for simulation
+
+module sg13g2_Corner ();
+endmodule
