@@ -1,0 +1,113 @@
+# Functional mode
+
+# Board edge rate and load, set per sign-off run
+if {![info exists input_edge_ns]} { set input_edge_ns 3.5 }
+if {![info exists board_load_pf]} { set board_load_pf 10.0 }
+
+# Core clock
+create_clock -name clk -period 8.696 [get_ports clk]
+
+# Phase link forwarded clock, both edges used
+create_clock -name ph_clk -period 20.0 [get_ports ph_clk]
+
+# SPI clock
+create_clock -name spi_clk -period 40.0 [get_ports spi_sclk]
+
+# Position link clock, clk divided by three, high for one clk period
+create_generated_clock -name po_clk -source [get_ports clk] -master_clock clk -edges {1 3 7} [get_ports po_clk]
+
+# Clock uncertainty
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Functional mode holds test and scan controls low
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Board edges and loads
+set_input_transition $input_edge_ns [all_inputs]
+set_load $board_load_pf [all_outputs]
+
+# Phase link, center aligned on both edges
+set ph_inputs [get_ports {ph_data[*] ph_frame}]
+set_input_delay -clock ph_clk -max 7.0 $ph_inputs
+set_input_delay -clock ph_clk -min 3.0 $ph_inputs
+set_input_delay -clock ph_clk -clock_fall -max 7.0 -add_delay $ph_inputs
+set_input_delay -clock ph_clk -clock_fall -min 3.0 -add_delay $ph_inputs
+
+# Position link, each data edge within 1.5 ns of the po_clk edge at the pins
+set po_outputs [get_ports {po_data[*] po_frame}]
+set_output_delay -clock po_clk -max -1.5 $po_outputs
+set_output_delay -clock po_clk -min 1.5 $po_outputs
+
+# The data registers run on clk with a one-in-three enable in phase with po_clk, so only the clk edge that
+# coincides with the po_clk edge launches. Compare data and clock on that same edge.
+set_multicycle_path 0 -setup -start -to $po_outputs
+set_multicycle_path -1 -hold -start -to $po_outputs
+
+# SPI mode 0, host changes spi_mosi and spi_cs_n only after the falling edge and samples spi_miso on the rising edge
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_clk -clock_fall -max 10.0 $spi_inputs
+set_input_delay -clock spi_clk -clock_fall -min 0.0 $spi_inputs
+set_output_delay -clock spi_clk -max 2.0 [get_ports spi_miso]
+set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
+
+# Scan ports carry data only in shift mode. They keep the tester's budget here, and their paths are cut because
+# functional mode never reads scan_in or drives scan_out with meaning.
+set_input_delay -clock clk -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 5.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
+# Crossings and asynchronous inputs
+set crossing_ns 8.0
+
+# irq is a level that the host reads without a clock, so it gets a bound instead of a budget
+set_max_delay $crossing_ns -to [get_ports irq]
+set_false_path -hold -to [get_ports irq]
+
+# rst_n asserts asynchronously and is released through the reset synchronisers
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# sync is asynchronous and enters through its synchroniser
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports sync]
+set_false_path -hold -from [get_ports sync]
+
+# FIFO write pointer into clk, Gray coded, so its bits must arrive within one clk period of each other
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_ph_rx.wr_gray*}] -to [get_clocks clk]
+set_false_path -hold -from [get_cells {u_core.u_ph_rx.wr_gray*}] -to [get_clocks clk]
+
+# FIFO read pointer into ph_clk, Gray coded
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_ph_rx.rd_gray*}] -to [get_clocks ph_clk]
+set_false_path -hold -from [get_cells {u_core.u_ph_rx.rd_gray*}] -to [get_clocks ph_clk]
+
+# FIFO words are read in clk only after the synchronised write pointer shows them, two clk cycles after the write
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_ph_rx.fifo*}] -to [get_clocks clk]
+set_false_path -hold -from [get_cells {u_core.u_ph_rx.fifo*}] -to [get_clocks clk]
+
+# Receiver soft reset asserts the ph_clk side asynchronously, and its release is synchronised there
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_clk_rst.rx_run*}] -to [get_clocks ph_clk]
+set_false_path -hold -from [get_cells {u_core.u_clk_rst.rx_run*}] -to [get_clocks ph_clk]
+
+# The ph_clk side's out-of-reset flag enters clk through a synchroniser
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_clk_rst.u_sync_rst_ph.q*}] -to [get_clocks clk]
+set_false_path -hold -from [get_cells {u_core.u_clk_rst.u_sync_rst_ph.q*}] -to [get_clocks clk]
+
+# SPI request toggle into clk through its synchroniser, with command, address and data held until it is seen
+set spi_held [get_cells {u_core.u_spi.req_toggle* u_core.u_spi.req_write* u_core.u_spi.req_addr* u_core.u_spi.req_wdata*}]
+set_max_delay $crossing_ns -ignore_clock_latency -from $spi_held -to [get_clocks clk]
+set_false_path -hold -from $spi_held -to [get_clocks clk]
+
+# SPI acknowledge toggle into spi_clk through its synchroniser, with the read data held since the request
+set spi_answer [get_cells {u_core.u_spi.ack_toggle* u_core.u_spi.read_data*}]
+set_max_delay $crossing_ns -ignore_clock_latency -from $spi_answer -to [get_clocks spi_clk]
+set_false_path -hold -from $spi_answer -to [get_clocks spi_clk]

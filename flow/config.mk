@@ -1,0 +1,47 @@
+# Layout settings of the chip
+
+export DESIGN_NAME     = spc_chip
+export DESIGN_NICKNAME = spc
+export PLATFORM        = ihp-sg13g2
+export SDC_FILE        = $(SPC_ROOT)/constraints/func.sdc
+
+# Memories and corners
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS      = $(foreach name,$(SRAMS),$(SRAM_DIR)/lef/$(name).lef)
+export ADDITIONAL_GDS       = $(foreach name,$(SRAMS),$(SRAM_DIR)/gds/$(name).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach name,$(SRAMS),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAMS),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach name,$(SRAMS),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Floorplan
+export FOOTPRINT_TCL      = $(SPC_ROOT)/flow/pads.tcl
+export PRE_FLOORPLAN_TCL  = $(SPC_ROOT)/flow/outline.tcl
+export POST_FLOORPLAN_TCL = $(SPC_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SPC_ROOT)/flow/macros.tcl
+export TAPCELL_TCL        = $(SPC_ROOT)/flow/rows.tcl
+export PDN_TCL            = $(SPC_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL       = $(SPC_ROOT)/flow/check_supplies.tcl
+export CORE_UTILIZATION_TARGET = 52
+export CORE_RING_GAP      = 40
+export SRAM_ARRANGEMENT  ?= corners
+export SRAM_ESCAPE        = 120
+export CAL_SRAM_LIFT      = 100
+export CORE_RING_WIDTH    = 10.0
+export MACRO_ROW_HALO     = 4
+export REMOVE_ABC_BUFFERS = 1
+export SKIP_REPAIR_TIE_FANOUT = 0
+export DONT_BUFFER_PORTS  = 1
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# Placement
+export PLACE_DENSITY           = 0.60
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+export POST_RESIZE_TCL         = $(SPC_ROOT)/flow/repair_place.tcl
+export POST_DETAIL_PLACE_TCL   = $(SPC_ROOT)/flow/check_placed.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
