@@ -68,8 +68,9 @@ more than 2^31 counts between two accepted frames therefore cannot be followed.
 
 Accepted frames update the lengths whether or not the solver is enabled. While the solver is enabled, each accepted
 frame starts a solution. If a frame is accepted while a solution or the following map lookup is still running, it is
-held and its solution starts when the lookup ends. If another frame is accepted while one is held, the held frame
-is replaced and counted in OVERRUNS.
+held and its solution starts when the lookup ends. If another frame is accepted while one is held, or within the
+first 23 cycles of a solution while the sequencer is still loading the lengths, the older frame is replaced and counted
+in OVERRUNS.
 
 Position link
 -------------
@@ -197,8 +198,8 @@ Reset              Clears                                                       
 =================  ==================================================================  ================
 rst_n              Everything; the SPI logic is held in reset while rst_n is low        100 ns
 CTRL.RX_RST        Receiver on both clocks, its FIFO, lengths and counters              held by you
-CTRL.SOLVER_RST    Sequencer, lanes, reciprocal, solution registers, modelled lengths,  held by you
-                   prediction history and the held frame
+CTRL.SOLVER_RST    Sequencer, lanes, reciprocal, map unit, solution registers,          held by you
+                   modelled lengths, prediction history and the held frame
 CTRL.PO_RST        Position link; a frame being sent is cut off                         held by you
 spi_cs_n high      SPI bit counter and shift register only                              half a period
 =================  ==================================================================  ================
@@ -206,7 +207,9 @@ spi_cs_n high      SPI bit counter and shift register only                      
 rst_n is asserted asynchronously and released through synchronisers on clk and ph_clk, so ph_clk must run for the
 receiver to leave reset. While RX_RST is set, or ph_clk is stopped after it was set, STATUS.RX_IN_RESET is 1 and the
 receiver accepts no frame; word assembly restarts at the next rising edge of ph_frame after the reset ends. A soft
-reset bit holds its logic in reset for as long as it is 1, so the minimum length is one register write. The memories
+reset bit holds its logic in reset for as long as it is 1, so the minimum length is one register write. A memory
+command made while SOLVER_RST is 1 waits until it is cleared, because the map unit and the sequencer serve the
+memories. The memories
 keep their contents through every reset.
 
 After rst_n the solver is disabled. Load the profiles and the calibration memory, then set CTRL.SOLVE_EN. The first
