@@ -275,11 +275,11 @@ Pad ring (spc_pads)
 spc_pads has the chip's 18 ports and, for each, a core-side port of the same name with the prefix core\_ (core_clk,
 core_ph_data[7:0], core_spi_miso and so on). Inputs use sg13g2_IOPadIn (pad to p2c). The south and north outputs use
 sg13g2_IOPadOut16mA and the ten position link outputs use sg13g2_IOPadOut30mA (c2p to pad). The supply pins of every
-pad are left for the flow to connect. The supply pads and corners carry (* keep *).
+pad are left for the flow to connect. The supply pads carry (* keep *).
 
 Instance names are u_pad_SIDE_NAME, with the side as w, e, s or n and a bus bit or a count as the last digit, so
-that the pad placement can find them by query. The corners are u_corner_sw, u_corner_se, u_corner_nw and
-u_corner_ne.
+that the pad placement can find them by query. The four corner cells and the I/O fill are placed by the layout
+flow, since they carry no signal.
 
 ======  ================================================================  =============================================
 Side    Signal pads                                                       Supply pads
@@ -436,7 +436,7 @@ Run                    Result  What it covers
 reference models       pass    Packing, check word, acceptance, unwrap with wraps and the 40-bit wrap, position frames and
                                SPI bits, against values worked out from the interface specification (24 checks)
 vectors                pass    The committed vectors equal what gen_periph_vectors.py writes from the models
-pad ring structure     pass    56 pads and 4 corners, cell type and pins of every signal pad, supply pads per side and
+pad ring structure     pass    56 pads and no corner cell, cell type and pins of every signal pad, supply pads per side and
                                type (67 checks)
 lint                   pass    Verilator lint of clk_rst, ph_rx, po_tx, spi_if and csr, all warnings but unused signals
 clk_rst_tb default     pass    Reset release counts, soft resets, the receiver held with ph_clk stopped, each request

@@ -107,10 +107,4 @@ module spc_pads (
   (* keep *) sg13g2_IOPadIOVss u_pad_n_iovss0 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_n_iovss1 ();
 
-  // Corners
-  (* keep *) sg13g2_Corner u_corner_sw ();
-  (* keep *) sg13g2_Corner u_corner_se ();
-  (* keep *) sg13g2_Corner u_corner_nw ();
-  (* keep *) sg13g2_Corner u_corner_ne ();
-
 endmodule

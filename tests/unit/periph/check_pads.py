@@ -74,7 +74,9 @@ def main():
     pads = {name: data for name, data in cells.items() if name.startswith("u_pad_")}
     corners = [name for name, data in cells.items() if data["type"] == "sg13g2_Corner"]
     check("56 pads", len(pads) == 56, "(%d)" % len(pads))
-    check("4 corners", len(corners) == 4, "(%d)" % len(corners))
+
+    # Corners and I/O fill are placed by the layout flow
+    check("no corner cell in the netlist", len(corners) == 0, "(%d)" % len(corners))
 
     for side in "wesn":
         on_side = [name for name in pads if name.startswith("u_pad_%s_" % side)]

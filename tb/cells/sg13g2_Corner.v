@@ -1,4 +1,0 @@
-// Supply and corner cell model for simulation
-
-module sg13g2_Corner ();
-endmodule
