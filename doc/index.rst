@@ -1,0 +1,14 @@
+DARNING-SPC
+===========
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   solver
+   map
+   periphery
+   interface
+   design_review
+   verification
+   integration
