@@ -156,7 +156,7 @@ module seq_ctrl #(
   logic [1:0]           pipe2_sub;
 
   logic [5:0][47:0]     solution;
-  logic [5:0][47:0]     previous;
+  logic [1:0][47:0]     previous;
   logic [47:0]          held_even;
   logic [47:0]          held_odd;
   logic [1:0]           held_pair;
@@ -1019,7 +1019,7 @@ module seq_ctrl #(
         lead_active <= lane_step;
         count       <= 5'd0;
         if (step == S_OUT && flags_any == 6'd0) begin
-          previous <= solution;
+          previous <= solution[1:0];
           if (history != 2'd2)
             history <= history + 2'd1;
         end
