@@ -29,10 +29,17 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 set_reset_inputs rst_n
 
-# Gate register enables with the scan-ready gate
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
+# Gate register enables in the always-on units with the scan-ready gate. The solver and map branches are gated
+# at their roots. Inferred gates get SCE from the low tie cell, and the scan swap joins it to test_mode.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8 \
+  {u_core.u_ph_rx.* u_core.u_po_tx.* u_core.u_spi.* u_core.u_csr.* u_core.u_clk_rst.*}
 
-read_rtl -top $top {*}$sources
+# Read the design, at the lane count of the environment where one is given
+set parameters {}
+if {[info exists ::env(SYNTH_LANES)] && $::env(SYNTH_LANES) ne ""} {
+  lappend parameters -parameter LANES=$::env(SYNTH_LANES)
+}
+read_rtl -top $top {*}$parameters {*}$sources
 read_sdc $sdc
 
 # Leave room for what layout adds: a late derate 5% over sign-off's, and the setup of the scan flops that replace
@@ -46,9 +53,15 @@ set_clock_uncertainty -setup [expr {0.26 + $::env(SYNTH_SCAN_MARGIN)}] [get_cloc
 # clock tree.
 set_false_path -to [get_ports {po_data[*] po_frame}]
 
-# Reset trees are built in layout and bounded there by their set_max_delay. The synthesis timer takes the
-# bypass of the test-mode reset multiplexers for a clk path, so it leaves them out.
-set_false_path -from [get_ports {rst_n sync}]
+# Time rst_n and test_mode against clk. Clock gating takes no enable behind a reset that is neither named nor
+# timed, and rst_n reaches every register only through its pad, which hides it from set_reset_inputs, and through
+# the test-mode bypass. Only the paths into the link clocks keep the bound of the constraints.
+unset_path_exceptions -from [get_ports rst_n]
+set_input_delay 0.0 -clock clk [get_ports {rst_n test_mode}]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks {ph_clk spi_clk}]
+
+# Leave sync to layout, which bounds it by its set_max_delay
+set_false_path -from [get_ports sync]
 
 # Keep every pad, also those whose core side is unread until the scan chains are stitched
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ sg13g2_IOPad*} *]
