@@ -95,8 +95,8 @@ set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_ph_r
 set_false_path -hold -from [get_cells {u_core.u_ph_rx.fifo*}] -to [get_clocks clk]
 
 # Receiver soft reset asserts the ph_clk side asynchronously, and its release is synchronised there
-set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_clk_rst.rx_run*}] -to [get_clocks ph_clk]
-set_false_path -hold -from [get_cells {u_core.u_clk_rst.rx_run*}] -to [get_clocks ph_clk]
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_clk_rst.ph_run*}] -to [get_clocks ph_clk]
+set_false_path -hold -from [get_cells {u_core.u_clk_rst.ph_run*}] -to [get_clocks ph_clk]
 
 # The ph_clk side's out-of-reset flag enters clk through a synchroniser
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_clk_rst.u_sync_rst_ph.q*}] -to [get_clocks clk]

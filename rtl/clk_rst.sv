@@ -35,6 +35,7 @@ module clk_rst (
 
   logic       rst_sync_n;
   logic       rx_run;
+  logic       ph_run;
   logic       solver_run;
   logic       po_run;
   logic       ph_ready;
@@ -84,14 +85,18 @@ module clk_rst (
 
   assign rst_clk_n = test_mode ? rst_n : rst_sync_n;
 
-  // Register the soft resets, so that each reset tree starts at a flop
+  // Register the soft resets, so that each reset tree starts at a flop.
+  // The receiver's ph_clk side gets a flop of its own, because its path
+  // into ph_clk is a crossing and the clk side must not share it.
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       rx_run     <= 1'b0;
+      ph_run     <= 1'b0;
       solver_run <= 1'b0;
       po_run     <= 1'b0;
     end else begin
       rx_run     <= ~rx_soft_rst;
+      ph_run     <= ~rx_soft_rst;
       solver_run <= ~solver_soft_rst;
       po_run     <= ~po_soft_rst;
     end
@@ -104,7 +109,7 @@ module clk_rst (
   // Reset the receiver's ph_clk side at once and release it on ph_clk
   sync2 u_sync_rst_ph (
     .clk   (ph_clk_int),
-    .rst_n (rx_run),
+    .rst_n (ph_run),
     .d     (1'b1),
     .q     (ph_ready)
   );

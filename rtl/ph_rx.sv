@@ -51,6 +51,7 @@ module ph_rx (
   logic [3:0]  rd_bin_next;
   logic [3:0]  wr_gray_clk;
   logic        pop;
+  logic        popped;
   logic [33:0] entry;
   logic        entry_last;
   logic        entry_first;
@@ -200,16 +201,29 @@ module ph_rx (
     .q     (wr_gray_clk)
   );
 
-  // Read one entry a cycle
+  // Read one entry a cycle into a clk register, so that every enable
+  // behind it starts at a clk register and not at the crossing
   assign pop         = rd_gray != wr_gray_clk;
-  assign entry       = fifo[rd_bin[2:0]];
+  assign rd_bin_next = rd_bin + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      popped <= 1'b0;
+    else
+      popped <= pop;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop)
+      entry <= fifo[rd_bin[2:0]];
+  end
+
   assign entry_last  = entry[33];
   assign entry_first = entry[33:32] == FIRST_WORD;
-  assign data_pop    = pop & ~entry_last;
+  assign data_pop    = popped & ~entry_last;
   assign stage_index = entry_first ? 4'd0 : word_count;
-  assign accept      = pop & (entry[33:32] == END_GOOD) & (word_count == 4'd9);
-  assign reject      = pop & ((entry_last & ~accept) | (entry_first & (word_count != 4'd0)));
-  assign rd_bin_next = rd_bin + 4'd1;
+  assign accept      = popped & (entry[33:32] == END_GOOD) & (word_count == 4'd9);
+  assign reject      = popped & ((entry_last & ~accept) | (entry_first & (word_count != 4'd0)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -226,7 +240,7 @@ module ph_rx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       word_count <= 4'd0;
-    else if (pop && entry_last)
+    else if (popped && entry_last)
       word_count <= 4'd0;
     else if (data_pop && (entry_first || word_count != 4'd10))
       word_count <= stage_index + 4'd1;

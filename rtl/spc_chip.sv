@@ -1,7 +1,7 @@
 // Chip top level
 
 module spc_chip #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  wire       clk,
   input  wire       rst_n,

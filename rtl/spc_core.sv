@@ -1,7 +1,7 @@
 // Stage position processor core
 
 module spc_core #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic       clk,
   input  logic       rst_n,

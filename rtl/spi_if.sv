@@ -36,6 +36,10 @@ module spi_if (
   logic        req_clk;
   logic        req_seen;
   logic        req_new;
+  logic        taken_valid;
+  logic        taken_write;
+  logic [6:0]  taken_addr;
+  logic [31:0] taken_wdata;
   logic [31:0] read_data;
 
   // Mark the first edge after spi_cs_n falls
@@ -137,22 +141,35 @@ module spi_if (
     .q     (req_clk)
   );
 
-  assign req_new   = req_clk ^ req_seen;
-  assign reg_wr    = req_new & req_write;
-  assign reg_addr  = req_addr;
-  assign reg_wdata = req_wdata;
+  assign req_new = req_clk ^ req_seen;
+
+  // Copy the held request into clk registers, so that the register
+  // decode starts at clk registers and not at the crossing
+  always_ff @(posedge clk) begin
+    if (req_new) begin
+      taken_write <= req_write;
+      taken_addr  <= req_addr;
+      taken_wdata <= req_wdata;
+    end
+  end
+
+  assign reg_wr    = taken_valid & taken_write;
+  assign reg_addr  = taken_addr;
+  assign reg_wdata = taken_wdata;
 
   // Serve the request and return the acknowledge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_seen   <= 1'b0;
+      taken_valid  <= 1'b0;
       ack_toggle <= 1'b0;
       read_data  <= 32'd0;
     end else begin
-      req_seen <= req_clk;
-      if (req_new)
-        ack_toggle <= req_clk;
-      if (req_new && !req_write)
+      req_seen  <= req_clk;
+      taken_valid <= req_new;
+      if (taken_valid)
+        ack_toggle <= req_seen;
+      if (taken_valid && !taken_write)
         read_data <= reg_rdata;
     end
   end
