@@ -1,0 +1,113 @@
+#!/usr/bin/env bash
+# Chip testbench runs
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/tb
+jobs=${BENCH_JOBS:-2}
+python=${PYTHON:-python3}
+vectors=tests/cases/bench
+mkdir -p "$build"
+
+# Regenerate the vectors when the generator or a model is newer
+newest_source=$(ls -t tests/gen/*.py model/spc/*.py 2>/dev/null | head -1)
+oldest_vector=$(ls -tr $vectors/*.vec 2>/dev/null | head -1)
+if [ -z "$oldest_vector" ] || [ "$newest_source" -nt "$oldest_vector" ]; then
+  echo "generating vectors"
+  $python tests/gen/gen_bench.py || { echo "vector generation failed"; echo "0 passed, 1 failed"; exit 1; }
+fi
+
+# Collect the design files and the runs
+read_design() {
+  $python - "$1" <<'EOF'
+import json, os, sys
+design = json.load(open("design.json")) if os.path.exists("design.json") else {}
+bench = design.get("bench") or {}
+if sys.argv[1] == "files":
+    files = list(design.get("files") or [])
+    print("\n".join(files))
+elif sys.argv[1] == "runs":
+    runs = bench.get("plusargs")
+    if runs:
+        print("\n".join(runs))
+elif sys.argv[1] == "period":
+    clocks = design.get("clocks") or []
+    print(clocks[0]["period_ns"] if clocks and clocks[0].get("period_ns") else "")
+EOF
+}
+
+mapfile -t design_files < <(read_design files | grep -v "^$")
+if [ ${#design_files[@]} -eq 0 ]; then
+  if [ -f rtl/spc_core.sv ]; then
+    design_files=(rtl/*.sv)
+  else
+    echo "rtl/spc_core.sv is missing: building against the port-only placeholder in $build/placeholder"
+    design_files=("$build/placeholder/spc_chip.sv")
+  fi
+fi
+
+mapfile -t runs < <(read_design runs | grep -v "^$")
+if [ ${#runs[@]} -eq 0 ]; then
+  mapfile -t runs < <(grep -v '^#' $vectors/runs.txt)
+fi
+if [ $# -gt 0 ]; then
+  wanted=("$@")
+  selected=()
+  for run in "${runs[@]}"; do
+    for name in "${wanted[@]}"; do
+      case "$run" in *"test=$name "* | *"test=$name") selected+=("$run") ;; esac
+    done
+  done
+  runs=("${selected[@]}")
+fi
+
+period=${BENCH_PERIOD_NS:-$(read_design period)}
+period=${period:-8.696}
+
+# Kit models of the SRAM macros and the project's cell models
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+models=(tb/cells/*.v
+        "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+        "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+        "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+bench_files=(tb/spc_tb.sv)
+
+# Build
+echo "building the testbench"
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  --top-module spc_tb --Mdir "$build/obj" -o bench -j "$jobs" --build-jobs "$jobs" \
+  -CFLAGS -O1 "${models[@]}" "${design_files[@]}" "${bench_files[@]}" > "$build/build.log" 2>&1
+if [ $? -ne 0 ] || [ ! -x "$build/obj/bench" ]; then
+  grep -m 5 '%Error' "$build/build.log"
+  echo "the testbench does not build; see $build/build.log"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
+# Run
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$build/run.$name.log"
+  start=$(date +%s.%N)
+  read -r -a arguments <<< "$run"
+  timeout 600 "$build/obj/bench" +verilator+seed+1 "${arguments[@]}" +period_ns="$period" > "$log" 2>&1
+  code=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -v -E '^(FIGURE |- )' "$log" | grep -v '^\s*$' | tail -1)
+  if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
+    passed=$((passed + 1))
+    printf "pass  %-40s %6.1f s\n" "$name" "$seconds"
+  else
+    failed=$((failed + 1))
+    printf "FAIL  %-40s %6.1f s  %s\n" "$name" "$seconds" "$(grep -m 1 'BENCH FAIL' "$log" || echo "$verdict")"
+  fi
+  grep '^FIGURE ' "$log" | sed 's/^/      /'
+done
+printf "all runs %.1f s\n" "$(echo "$(date +%s.%N) - $total_start" | bc)"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
