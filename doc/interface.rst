@@ -109,7 +109,13 @@ A solution that is not valid is sent, but it is not committed: the solution regi
 the modelled lengths keep the last valid solution, and the next sample is solved from it.
 
 Latency is counted from the ph_clk edge that carries the last byte of word 8 to the rising edge of po_clk that
-launches the last byte of position word 0. It is at most 1,000 clk cycles at LANES = 3 (1,250 at LANES = 2).
+launches the last byte of position word 0. It is at most 1,000 clk cycles. The chip is built with two lanes, at which
+a solution keeps the sequencer and the calibration memory busy for about 740 cycles, and never less than 600.
+
+Status bit 10 covers every rejected frame and overrun from the cycle after the previous solution left the sequencer
+up to the cycle in which this one leaves it. CTRL.PO_RST cuts a frame being sent at the next rising edge of po_clk,
+drops the solutions that arrive while it is set (they are not counted in SOLUTIONS and not shown in POSE) and sets the
+sequence number back to 0.
 
 SPI
 ---
@@ -206,7 +212,8 @@ spi_cs_n high      SPI bit counter and shift register only                      
 
 rst_n is asserted asynchronously and released through synchronisers on clk and ph_clk, so ph_clk must run for the
 receiver to leave reset. While RX_RST is set, or ph_clk is stopped after it was set, STATUS.RX_IN_RESET is 1 and the
-receiver accepts no frame; word assembly restarts at the next rising edge of ph_frame after the reset ends. A soft
+receiver accepts no frame. Every frame whose ph_frame rises after RX_IN_RESET has cleared is received, and a frame
+that starts earlier may or may not be. A soft
 reset bit holds its logic in reset for as long as it is 1, so the minimum length is one register write. A memory
 command made while SOLVER_RST is 1 waits until it is cleared, because the map unit and the sequencer serve the
 memories. The memories
