@@ -26,7 +26,7 @@ bench:
 
 # Sign-off groups that need only the sources
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and floorplan of the placed chip, before routing
 early: place

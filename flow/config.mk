@@ -23,6 +23,7 @@ export MACRO_PLACEMENT_TCL = $(SPC_ROOT)/flow/macros.tcl
 export TAPCELL_TCL        = $(SPC_ROOT)/flow/rows.tcl
 export PDN_TCL            = $(SPC_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL       = $(SPC_ROOT)/flow/check_supplies.tcl
+export MAKE_TRACKS        = $(SPC_ROOT)/flow/tracks.tcl
 export CORE_UTILIZATION_TARGET = 52
 export CORE_RING_GAP      = 40
 export SRAM_ARRANGEMENT  ?= corners
@@ -39,9 +40,26 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 export PLACE_DENSITY           = 0.60
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
+export POST_GLOBAL_PLACE_TCL   = $(SPC_ROOT)/flow/scan_chains.tcl
 export POST_RESIZE_TCL         = $(SPC_ROOT)/flow/repair_place.tcl
 export POST_DETAIL_PLACE_TCL   = $(SPC_ROOT)/flow/check_placed.tcl
+
+# Clock tree. The sign-off constraints are read again behind the tree, from the path under SPC_SDC, since the
+# flow no longer holds SDC_FILE by then.
+export CTS_CLUSTER_SIZE       = 8
+export PRE_CTS_TCL            = $(SPC_ROOT)/flow/clock_root.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SPC_ROOT)/flow/cts_repair.tcl
+export SPC_SDC                = $(SPC_ROOT)/constraints/func.sdc
+export HOLD_SLACK_MARGIN      = 0.1
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Global and detailed routing
+export FASTROUTE_TCL         = $(SPC_ROOT)/flow/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SPC_ROOT)/flow/antennas.tcl
+
+# Fill cells alone, because the decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

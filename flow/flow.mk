@@ -1,4 +1,4 @@
-# Layout flow through placement
+# Layout flow
 
 SPC_ROOT   := $(abspath .)
 FLOW_BUILD ?= $(SPC_ROOT)/build/flow
@@ -16,7 +16,8 @@ include tools/layout.mk
 include tools/equivalence.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SPC_ROOT)/flow/config.mk \
-       WORK_HOME=$(FLOW_BUILD) SPC_ROOT=$(SPC_ROOT) NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(LAYOUT_TOOL)
+       WORK_HOME=$(FLOW_BUILD) SPC_ROOT=$(SPC_ROOT) NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(LAYOUT_TOOL) \
+       CTS_ARGS="$(LAYOUT_CTS_ARGS)"
 FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/pads.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl \
                     flow/pdn.tcl flow/check_supplies.tcl
 
@@ -43,7 +44,7 @@ place: $(FLOW_BUILD)/place.png
 REPORT_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_RESULTS=$(RESULTS) FLOW_REPORTS=$(REPORTS) SPC_ROOT=$(SPC_ROOT) \
              PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TRUNK_BUFFER=sg13g2_buf_16 TRUNK_STEP=400
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/repair_place.tcl flow/check_placed.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_chains.tcl flow/repair_place.tcl flow/check_placed.tcl
 	$(ORFS) do-place
 
 $(FLOW_BUILD)/place.def: $(RESULTS)/3_place.odb flow/place_report.tcl flow/trunk_estimate.tcl constraints/func.sdc \
@@ -65,3 +66,62 @@ global-route: $(FLOW_BUILD)/place.def flow/global_route.tcl
 	FLOW_MODE=func $(REPORT_ENV) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit $(SPC_ROOT)/flow/global_route.tcl \
 	  > $(FLOW_BUILD)/global_route.log 2>&1 || { tail -40 $(FLOW_BUILD)/global_route.log; exit 1; }
 	grep -E "GRT-0018|Total  |^Setup" $(FLOW_BUILD)/global_route.log
+
+# Clock tree, with timing repaired behind it
+.PHONY: cts grt route fill final gds
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_root.tcl flow/cts_repair.tcl tools/layout.mk
+	$(ORFS) do-cts
+
+# Global route, judged by its overflow and slack before detailed routing
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route_layers.tcl flow/antennas.tcl
+	$(ORFS) do-5_1_grt
+	grep -E "GRT-0018|Total  |Final congestion" $(FLOW_BUILD)/logs/ihp-sg13g2/spc/base/5_1_grt.log | tail -4
+
+# Detailed route, then fill cells
+route: $(RESULTS)/5_2_route.odb
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+
+fill: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final reports, DEF and the flow's GDS of cells, memories, pads and wires
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+# Chip GDS: the kit's seal ring around the die, then the kit's metal fill inside it. Activ and poly fill are
+# left out, because the kit's script does not finish them on a die of this size.
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+CHIP_GDS    = $(FLOW_BUILD)/spc_chip.gds
+
+gds: $(CHIP_GDS) $(FLOW_BUILD)/route.png
+
+$(CHIP_GDS): $(RESULTS)/6_final.gds
+	die=$$(sed -nE 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \).*/\1 \2/p' $(RESULTS)/6_final.def); \
+	set -- $$die; \
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(RESULTS)/6_final.gds \
+	  -rd width=$$(($$1 / 1000)) -rd height=$$(($$2 / 1000)) \
+	  -rd output=$(FLOW_BUILD)/spc_chip_sealed.gds \
+	  > $(FLOW_BUILD)/sealring.log 2>&1 || { tail -20 $(FLOW_BUILD)/sealring.log; exit 1; }
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $(FLOW_BUILD)/spc_chip_sealed.gds \
+	  > $(FLOW_BUILD)/filler.log 2>&1 || { tail -20 $(FLOW_BUILD)/filler.log; exit 1; }
+	@echo "GDS: wrote $@"
+
+$(FLOW_BUILD)/route.png: $(RESULTS)/6_final.gds flow/picture.tcl
+	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(RESULTS)/6_final.def FLOW_PICTURE=$@ $(REPORT_ENV) \
+	  openroad -no_splash -exit $(SPC_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/route_picture.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/route_picture.log; exit 1)
+
+# Sign-off reads the chip GDS, so the top-level target builds it first
+signoff: gds

@@ -35,6 +35,7 @@ foreach iterm [[[$block findBTerm test_mode] getNet] getITerms] {
 }
 if {$test_mode_net eq ""} { error "the test_mode pad was not found" }
 set gates 0
+set released {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   set enable [$inst findITerm SCE]
@@ -50,11 +51,14 @@ foreach inst [$block getInsts] {
   $enable connect $test_mode_net
   incr gates
 
-  # Drop the tie cell once nothing else reads it
-  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
-    set tie [[lindex [$net getITerms] 0] getInst]
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $net
-  }
+  if {$net ne "NULL" && $net ni $released} { lappend released $net }
+}
+
+# Drop each tie cell that nothing else reads. This waits for the end of the loop above, which still holds the
+# tie cells in its list.
+foreach net $released {
+  if {[llength [$net getITerms]] != 1} continue
+  odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+  odb::dbNet_destroy $net
 }
 puts "Scan: $swapped flops swapped to scan flops, $gates inferred clock gates joined to test_mode"

@@ -3,10 +3,13 @@
 include = "signoff/spc.limits.toml"
 design = "design.json"
 
-# The placed design stands in for the layout until the routed one is written
+# The whole chip takes about an hour to check, past some tools' own time-outs
+patience = 2
+
 [files]
 synth = "build/flow/synth/spc_chip.v"
-def = "build/flow/place.def"
+def = "build/flow/results/ihp-sg13g2/spc/base/6_final.def"
+gds = "build/flow/spc_chip.gds"
 
 # The input pads' fall delay follows the board's edge rate, so each mode is run at both ends of the edge range:
 # once as it stands (3.5 ns) and once with -D input_edge_ns=0.12.
@@ -66,13 +69,33 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The pad ring's cells and bond pads, whose views a routed DEF does not bring along. Their Liberty views come
+# with each corner above, and the testbench has its own pad models.
+[[macro]]
+name = "sg13g2_io"
+lib = {}
+model = []
+
+[[macro]]
+name = "bondpad_70x70"
+lib = "flow/views/bondpad_70x70.lib"
+model = ["flow/views/bondpad_70x70.v"]
+
 # The output pads' Liberty limits lie below the 10 pF board load, although their tables reach it
 [[timing.macro_pin]]
 name = ["u_pads.u_pad_e_*/pad", "u_pads.u_pad_s_spi_miso/pad", "u_pads.u_pad_s_irq/pad", "u_pads.u_pad_n_scan_out*/pad"]
 reason = "a 10 pF board load on an output pad, inside its delay tables but above its Liberty capacitance limit"
 
+# The scan swap also joins the test enable of every clock gate that synthesis inferred to test_mode, which the
+# synthesised netlist ties low. Comparing with test_mode low keeps those gates as synthesis left them.
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and inferred clock gates get their test enable then"
+
+# Lockup latches of the scan chains, transparent while the clock of their rising-edge neighbour is low
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*", "scan_cross_*"]
+reason = "lockup latches where a scan chain changes clock branch, edge or clock, which carry scan data only"

@@ -1,0 +1,14 @@
+# Timing repair behind the clock tree
+
+# Read the committed constraints again now that the tree stands, so that ports and exceptions see its latency
+set ::clock_tree_built 1
+read_sdc $::env(SPC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners with the margins of the settings, then legalise
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3

@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is one run of the layout flow or of sign-off. Slacks are in ns at the slow corner for setup and the worse
+of both corners for hold, from the flow's own timing unless the row names sign-off. Area is the standard-cell
+area without fill cells. Overflow counts global-route tracks over the physical capacity, with the tracks over the
+capacity that the flow reserves in brackets. DRC counts the router's violations, and on a sign-off row the
+markers of the kit's deck that sign-off counts.
+
+=====================  ======================  ========  ========  =======  ==========  =====  ============  =======================
+Run                    Stage reached           WNS       TNS       Hold     Overflow    DRC    Area (um2)    Record
+=====================  ======================  ========  ========  =======  ==========  =====  ============  =======================
+make gds, two lanes    clock tree              -3.227    n/a       +0.100   n/a         n/a    1,194,073     scan_cross paths only
+make gds, two lanes    global route            -2.92     -5.74     n/a      0 (83)      n/a    1,225,796     scan_cross paths only
+make gds, two lanes    chip GDS                -2.98     -5.62     +0.06    0 (83)      0      1,225,818     ``02-first-signoff.rst``
+make gds, two lanes    sign-off, FAIL          -2.876    -5.731    +0.042   0 (83)      39     1,225,818     ``02-first-signoff.rst``
+=====================  ======================  ========  ========  =======  ==========  =====  ============  =======================
