@@ -14,6 +14,7 @@ endif
 include tools/synth.mk
 include tools/layout.mk
 include tools/equivalence.mk
+include tools/checks.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SPC_ROOT)/flow/config.mk \
        WORK_HOME=$(FLOW_BUILD) SPC_ROOT=$(SPC_ROOT) NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(LAYOUT_TOOL) \
