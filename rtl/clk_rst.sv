@@ -109,7 +109,7 @@ module clk_rst (
   // Reset the receiver's ph_clk side at once and release it on ph_clk
   sync2 u_sync_rst_ph (
     .clk   (ph_clk_int),
-    .rst_n (ph_run),
+    .rst_n (test_mode ? rst_n : ph_run),
     .d     (1'b1),
     .q     (ph_ready)
   );
@@ -121,7 +121,7 @@ module clk_rst (
   // word can be read.
   sync2 u_sync_ph_ready (
     .clk   (clk),
-    .rst_n (rx_run),
+    .rst_n (test_mode ? rst_n : rx_run),
     .d     (ph_ready),
     .q     (rx_ready)
   );
