@@ -3,6 +3,8 @@
 # Board edge rate and load, set per sign-off run
 if {![info exists input_edge_ns]} { set input_edge_ns 3.5 }
 if {![info exists board_load_pf]} { set board_load_pf 10.0 }
+if {![info exists po_clk_load_pf]} { set po_clk_load_pf $board_load_pf }
+if {![info exists po_data_load_pf]} { set po_data_load_pf $board_load_pf }
 
 # Core clock
 create_clock -name clk -period 8.696 [get_ports clk]
@@ -30,9 +32,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Board edges and loads
-set_input_transition $input_edge_ns [all_inputs]
+# Board edges and loads. The board edge is given between 10 and 90%, where the pad library measures it, and the
+# constraints are read at the standard cells' 20 to 80%, so it is scaled by 0.75.
+set_input_transition [expr {$input_edge_ns * 0.75}] [all_inputs]
 set_load $board_load_pf [all_outputs]
+set_load $po_clk_load_pf [get_ports po_clk]
+set_load $po_data_load_pf [get_ports {po_data[*] po_frame}]
 
 # Phase link, center aligned on both edges
 set ph_inputs [get_ports {ph_data[*] ph_frame}]
@@ -58,13 +63,15 @@ set_input_delay -clock spi_clk -clock_fall -min 0.0 $spi_inputs
 set_output_delay -clock spi_clk -max 2.0 [get_ports spi_miso]
 set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 
-# Scan ports carry data only in shift mode. They keep the tester's budget here, and their paths are cut because
-# functional mode never reads scan_in or drives scan_out with meaning.
+# Scan ports carry data only in shift mode. They keep the tester's budget here. scan_in feeds the first flops of
+# chains that start on ph_clk and spi_clk, so its paths are bounded like a crossing rather than cut, and scan_out
+# is cut because functional mode never drives it with meaning.
 set_input_delay -clock clk -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay -clock clk -min 5.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -max 5.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
-set_false_path -from [get_ports {scan_in[*]}]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Crossings and asynchronous inputs
@@ -111,3 +118,8 @@ set_false_path -hold -from $spi_held -to [get_clocks clk]
 set spi_answer [get_cells {u_core.u_spi.ack_toggle* u_core.u_spi.read_data*}]
 set_max_delay $crossing_ns -ignore_clock_latency -from $spi_answer -to [get_clocks spi_clk]
 set_false_path -hold -from $spi_answer -to [get_clocks spi_clk]
+
+# Scan lockup latches pass scan data between clocks only while scan_en is high, which functional mode never has,
+# so each crossing through one is bounded rather than timed against the two clocks
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {scan_cross_*}]
+set_false_path -hold -from [get_cells {scan_cross_*}]

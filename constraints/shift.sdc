@@ -21,13 +21,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Board edges and loads
-set_input_transition $input_edge_ns [all_inputs]
+# Board edges and loads, the edge scaled from the pads' 10 to 90% to the cells' 20 to 80%
+set_input_transition [expr {$input_edge_ns * 0.75}] [all_inputs]
 set_load $board_load_pf [all_outputs]
 
-# Tester drives inputs between 5 and 10 ns after the clock edge and strobes outputs 10 ns before the next one
+# Tester drives inputs between 5 and 10 ns after the clock edge and strobes outputs 5 ns before the next one
 set tester_inputs [get_ports {rst_n sync spi_cs_n spi_mosi ph_data[*] ph_frame scan_in[*]}]
 set_input_delay -clock clk -max 10.0 $tester_inputs
 set_input_delay -clock clk -min 5.0 $tester_inputs
-set_output_delay -clock clk -max 10.0 [all_outputs]
+set_output_delay -clock clk -max 5.0 [all_outputs]
 set_output_delay -clock clk -min 0.0 [all_outputs]
