@@ -50,18 +50,18 @@ name = "spi_cs_n"
 modes = ["func"]
 input_ns = [0.0, 10.0]
 
-# Scan shift on the tester: inputs change 5 to 10 ns after the clock edge, outputs are strobed 10 ns before the next.
-# Functional mode gives the scan ports the same budget and cuts their paths.
+# Scan shift on the tester: inputs change 5 to 10 ns after the clock edge, outputs are strobed 5 ns before the next.
+# Functional mode gives the scan ports the same budget, bounds scan_in like a crossing and cuts scan_out.
 [[timing.port]]
 name = "scan_*"
 input_ns = [5.0, 10.0]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [5.0, 10.0]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 5.0]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -99,3 +99,45 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*", "scan_cross_*"]
 reason = "lockup latches where a scan chain changes clock branch, edge or clock, which carry scan data only"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["sync"]
+reason = "an asynchronous pin into its two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ph_rx.rd_gray", "u_core.u_ph_rx.wr_gray", "u_core.u_spi.ack_toggle", "u_core.u_spi.req_toggle"]
+reason = "Gray-coded FIFO pointers and the SPI request and acknowledge toggles, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clk_rst.ph_run", "u_core.u_clk_rst.u_sync_rst_ph.q"]
+reason = "the receiver soft reset asserts the ph_clk side at once and is released there by its synchroniser, and the ph_clk side's ready flag enters clk through another"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.req_write", "u_core.u_spi.req_addr", "u_core.u_spi.req_wdata"]
+reason = "SPI command, address and data, held in spi_clk until clk has taken them when the synchronised request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.read_data"]
+reason = "SPI read data, held in clk from the request until spi_clk loads it after the synchronised acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ph_rx.fifo"]
+reason = "FIFO words, read in clk only once the synchronised write pointer shows them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "rst_n asserts every reset at once; clk and ph_clk release it through synchronisers, and the SPI logic, whose clock runs only in a transaction, is released by the protocol at least half an spi_sclk period before the first edge"
+
+# Falling-edge port registers take their clock through the input pad's falling delay, which at slow board edges is
+# up to 2.7 ns longer than its rising delay
+[[timing.offset]]
+name = ["u_core.u_ph_rx.fall_*", "u_core.u_spi.spi_miso*"]
+reason = "falling-edge capture and launch registers of the phase link and SPI, clocked through the input pad's slower falling edge"

@@ -36,7 +36,7 @@ step models make --no-print-directory model
 step unit-benches make --no-print-directory unit
 
 # Bench, mutants and coverage of the RTL
-step function verdict build/ci_function.log signoff run signoff/spc.toml --only lock,design,bench,mutants \
+step function verdict build/ci_function.log signoff run signoff/spc.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/function
 
 # Layout through global placement, with its floorplan checks
