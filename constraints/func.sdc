@@ -98,8 +98,8 @@ set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_ph_r
 set_false_path -hold -from [get_cells {u_core.u_ph_rx.rd_gray*}] -to [get_clocks ph_clk]
 
 # FIFO words are read in clk only after the synchronised write pointer shows them, two clk cycles after the write
-set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_ph_rx.fifo*}] -to [get_clocks clk]
-set_false_path -hold -from [get_cells {u_core.u_ph_rx.fifo*}] -to [get_clocks clk]
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_ph_rx.g_fifo_row*}] -to [get_clocks clk]
+set_false_path -hold -from [get_cells {u_core.u_ph_rx.g_fifo_row*}] -to [get_clocks clk]
 
 # Receiver soft reset asserts the ph_clk side asynchronously, and its release is synchronised there
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_clk_rst.ph_run*}] -to [get_clocks ph_clk]

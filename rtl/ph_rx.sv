@@ -5,6 +5,7 @@ module ph_rx (
   input  logic         ph_rst_n,
   input  logic [7:0]   ph_data,
   input  logic         ph_frame,
+  input  logic         test_mode,
   input  logic         clk,
   input  logic         rst_n,
   output logic [359:0] rx_len_flat,
@@ -46,6 +47,8 @@ module ph_rx (
   logic [3:0]  rd_gray_ph;
   logic        full;
   logic [33:0] fifo [8];
+  logic        frame_clk;
+  logic [7:0]  fifo_clk;
   logic [3:0]  rd_bin;
   logic [3:0]  rd_gray;
   logic [3:0]  rd_bin_next;
@@ -142,8 +145,17 @@ module ph_rx (
     end
   end
 
+  // Stop the assembly registers between frames, because ph_clk keeps
+  // running while the link is idle
+  icg u_icg_frame (
+    .clk     (ph_clk),
+    .en      (in_frame),
+    .test_en (test_mode),
+    .gclk    (frame_clk)
+  );
+
   // Assemble words and the check
-  always_ff @(posedge ph_clk) begin
+  always_ff @(posedge frame_clk) begin
     if (in_frame && !pair_count[0])
       word_high <= {rise_data, fall_data};
     if (in_frame && pair_count == 5'd1)
@@ -157,9 +169,26 @@ module ph_rx (
   // Write the FIFO. An entry that finds it full is dropped, and its frame
   // can then only end as bad. The first word is tagged, so that the clk
   // side restarts its count there even when an end was dropped.
-  always_ff @(posedge ph_clk) begin
-    if (push && !full)
-      fifo[wr_bin[2:0]] <= {push_kind, word};
+  for (genvar row = 0; row < 8; row++) begin : g_fifo_row
+    logic        write_row;
+    logic [33:0] fifo_word;
+
+    // Clock each FIFO row only for its own write
+    assign write_row = push & ~full & (wr_bin[2:0] == 3'(row));
+
+    icg u_icg_row (
+      .clk     (ph_clk),
+      .en      (write_row),
+      .test_en (test_mode),
+      .gclk    (fifo_clk[row])
+    );
+
+    always_ff @(posedge fifo_clk[row]) begin
+      if (write_row)
+        fifo_word <= {push_kind, word};
+    end
+
+    assign fifo[row] = fifo_word;
   end
 
   always_ff @(posedge ph_clk or negedge ph_rst_n) begin

@@ -182,6 +182,7 @@ module spc_core #(
     .ph_rst_n     (rst_ph_n),
     .ph_data      (ph_data),
     .ph_frame     (ph_frame),
+    .test_mode    (test_mode),
     .clk          (clk_aon),
     .rst_n        (rst_rx_n),
     .rx_len_flat  (rx_len_flat),

@@ -128,7 +128,7 @@ reason = "SPI read data, held in clk from the request until spi_clk loads it aft
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_ph_rx.fifo"]
+from = ["u_core.u_ph_rx.g_fifo_row*"]
 reason = "FIFO words, read in clk only once the synchronised write pointer shows them"
 
 [[crossing]]

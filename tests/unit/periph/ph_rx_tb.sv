@@ -91,6 +91,7 @@ module ph_rx_tb;
     .ph_rst_n     (rst_ph_n),
     .ph_data      (ph_data),
     .ph_frame     (ph_frame),
+    .test_mode    (1'b0),
     .clk          (clk_aon),
     .rst_n        (rst_rx_n),
     .rx_len_flat  (rx_len_flat),
