@@ -65,12 +65,13 @@ set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 
 # Scan ports carry data only in shift mode. They keep the tester's budget here. scan_in feeds the first flops of
 # chains that start on ph_clk and spi_clk, so its paths are bounded like a crossing rather than cut, and scan_out
-# is cut because functional mode never drives it with meaning.
+# is cut because functional mode never drives it with meaning. The bound counts the port's 10 ns input delay, so it
+# is 18 ns for 8 ns inside the chip.
 set_input_delay -clock clk -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay -clock clk -min 5.0 [get_ports {scan_in[*]}]
 set_output_delay -clock clk -max 5.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 18.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
