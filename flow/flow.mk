@@ -100,24 +100,42 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
-# Chip GDS: the kit's seal ring around the die, then the kit's metal fill inside it. Activ and poly fill are
-# left out, because the kit's script does not finish them on a die of this size.
+# Chip GDS: the kit's seal ring around the die and its TopMetal fill, then the project's own Activ, GatPoly and
+# Metal1 to Metal5 fill. The kit's Activ and poly step does not finish on a die of this size, and its metal step
+# leaves the core windows under 25%.
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_DRC     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+PYTHON_EXE ?= python3
 CHIP_GDS    = $(FLOW_BUILD)/spc_chip.gds
 
 gds: $(CHIP_GDS) $(FLOW_BUILD)/route.png
 
-$(CHIP_GDS): $(RESULTS)/6_final.gds
+$(CHIP_GDS): $(RESULTS)/6_final.gds flow/fill.py
 	die=$$(sed -nE 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \).*/\1 \2/p' $(RESULTS)/6_final.def); \
 	set -- $$die; \
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(RESULTS)/6_final.gds \
 	  -rd width=$$(($$1 / 1000)) -rd height=$$(($$2 / 1000)) \
 	  -rd output=$(FLOW_BUILD)/spc_chip_sealed.gds \
 	  > $(FLOW_BUILD)/sealring.log 2>&1 || { tail -20 $(FLOW_BUILD)/sealring.log; exit 1; }
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $(FLOW_BUILD)/spc_chip_sealed.gds \
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FLOW_BUILD)/spc_chip_topfill.gds -rd no_activ \
+	  -rd no_metal $(FLOW_BUILD)/spc_chip_sealed.gds \
 	  > $(FLOW_BUILD)/filler.log 2>&1 || { tail -20 $(FLOW_BUILD)/filler.log; exit 1; }
+	$(PYTHON_EXE) flow/fill.py --input $(FLOW_BUILD)/spc_chip_topfill.gds --output $@.part \
+	  --threads $(LAYOUT_THREADS) > $(FLOW_BUILD)/fill.log 2>&1 || { tail -20 $(FLOW_BUILD)/fill.log; exit 1; }
+	grep -E "adds|lowest" $(FLOW_BUILD)/fill.log
+	mv $@.part $@
 	@echo "GDS: wrote $@"
+
+# Density rules of the kit's deck on the chip GDS, about a quarter of an hour
+.PHONY: density
+
+density: $(CHIP_GDS)
+	rm -rf $(FLOW_BUILD)/density
+	$(PYTHON_EXE) $(KIT_DRC)/run_drc.py --path=$(CHIP_GDS) --topcell=spc_chip --density_only \
+	  --density_thr=$(LAYOUT_THREADS) --run_dir=$(FLOW_BUILD)/density > $(FLOW_BUILD)/density.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/density.log; exit 1; }
+	grep -E "Density %" $(FLOW_BUILD)/density.log
 
 $(FLOW_BUILD)/route.png: $(RESULTS)/6_final.gds flow/picture.tcl
 	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(RESULTS)/6_final.def FLOW_PICTURE=$@ $(REPORT_ENV) \
