@@ -241,3 +241,11 @@ Full load is the sustained workload at 100 kHz with both links active. Idle has 
 position frames with po_clk running, and spi_cs_n high. Standard-cell idle power must be at most 15% of full load.
 With the solver and map branches stopped at their roots, idle is the always-on tree, the free-running flops and
 leakage. Both figures come from the workload run's activity on the final netlist with extracted parasitics.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 86608d4. The last changes before the freeze came from the first full runs: clock gates
+on the receiver's ph_clk side for idle power, the test-mode bypass of the receiver's reset synchronisers for the scan
+shift, and registers at the receiver's FIFO output and the SPI handshake so that synthesis could infer clock gates.
+A later change to the RTL needs a reason from a report, a review or a failing test.
