@@ -6,6 +6,7 @@ module spc_tb;
 
   localparam int LATENCY_LIMIT  = 1000;
   localparam int INTERVAL_LIMIT = 1150;
+  localparam int CAPACITY_LIMIT = 1150;
   localparam int MAX_FAILS_SHOWN = 40;
 
   // Pins
@@ -59,7 +60,7 @@ module spc_tb;
 
   typedef struct packed {
     int              id;
-    int              start_edge;
+    int              first_edge;
     int              nbytes;
     logic [9:0][31:0] words;
   } ph_record_t;
@@ -87,6 +88,7 @@ module spc_tb;
   localparam int PO_MAY_CUT  = 1;
   localparam int PO_MEASURED = 2;
   localparam int PO_MUST_CUT = 4;
+  localparam int PO_SATURATED = 8;
 
   op_t        spi_ops[$];
   op_t        pin_ops[$];
@@ -124,6 +126,10 @@ module spc_tb;
   longint last_start_ps    = -1;
   longint last_input_ps    = -1;
   longint interval_max_ps  = -1;
+  longint saturated_frames = 0;
+  longint saturated_first_ps = -1;
+  longint saturated_last_ps  = -1;
+  longint saturated_step_ps  = -1;
 
   // Take $realtime into a variable first: inside a larger expression the simulator drops its fraction.
   function automatic longint now_ps();
@@ -168,7 +174,7 @@ module spc_tb;
     longint      header_end;
     int          header_noise;
     int          id;
-    int          start_edge;
+    int          first_edge;
     int          nbytes;
     int          flags;
     logic [31:0] word [0:9];
@@ -199,17 +205,17 @@ module spc_tb;
         end_ps           = header_end;
         ph_idle_noise    = header_noise;
       end else if (channel == "P") begin
-        count = $sscanf(line, "P %d %d %d %h %h %h %h %h %h %h %h %h %h", id, start_edge, nbytes,
+        count = $sscanf(line, "P %d %d %d %h %h %h %h %h %h %h %h %h %h", id, first_edge, nbytes,
                         word[0], word[1], word[2], word[3], word[4], word[5], word[6], word[7], word[8], word[9]);
         if (count != 13)
           fail($sformatf("%s line %0d: bad phase frame", vector_path, line_number));
         frame.id     = id;
-        frame.start_edge = start_edge;
+        frame.first_edge = first_edge;
         frame.nbytes = nbytes;
         for (int i = 0; i < 10; i++)
           frame.words[i] = word[i];
         ph_frames.push_back(frame);
-        word8_time[id] = ph_offset_ps + 64'(2 * start_edge + 35) * 10000;
+        word8_time[id] = ph_offset_ps + 64'(first_edge + 35) * 10000;
       end else if (channel == "O") begin
         count = $sscanf(line, "O %d %d %h %h %h %h %h %h %h", id, flags,
                         word[0], word[1], word[2], word[3], word[4], word[5], word[6]);
@@ -346,12 +352,12 @@ module spc_tb;
     while (ph_frames.size() != 0) begin
       frame = ph_frames.pop_front();
       for (int i = 0; i < frame.nbytes; i++) begin
-        edge_ps = ph_offset_ps + 64'(2 * frame.start_edge + i) * 10000;
+        edge_ps = ph_offset_ps + 64'(frame.first_edge + i) * 10000;
         wait_until(edge_ps - 5000, $sformatf("byte %0d of phase frame %0d", i, frame.id));
         ph_frame = 1'b1;
         ph_data  = frame_byte(frame, i);
       end
-      edge_ps = ph_offset_ps + 64'(2 * frame.start_edge + frame.nbytes) * 10000;
+      edge_ps = ph_offset_ps + 64'(frame.first_edge + frame.nbytes) * 10000;
       wait_until(edge_ps - 5000, "phase frame end");
       ph_frame = 1'b0;
       ph_data  = ph_idle_noise != 0 ? 8'($urandom) : 8'h00;
@@ -499,15 +505,18 @@ module spc_tb;
       wait_until(op.t, "pin operation");
       case (op.kind)
         OP_RESET: begin
+          // Copy the length before the next operation replaces op
           fork
-            pulse_reset(longint'(op.arg[0]));
+            automatic longint length = longint'(op.arg[0]);
+            pulse_reset(length);
           join_none
           #0.001;
           armed = 1'b1;
         end
         OP_SYNC: begin
           fork
-            pulse_sync(longint'(op.arg[0]));
+            automatic longint length = longint'(op.arg[0]);
+            pulse_sync(length);
           join_none
         end
         OP_PHSTOP: ph_stopped = 1'b1;
@@ -552,6 +561,13 @@ module spc_tb;
       $display("FIGURE solution_interval_max_cycles %0d", (interval_max_ps + period_ps - 1) / period_ps);
       if (mean_cycles > INTERVAL_LIMIT)
         fail($sformatf("mean solution interval %0d ps is over %0d cycles", mean_ps, INTERVAL_LIMIT));
+    end
+    if (saturated_frames > 1) begin
+      mean_ps = (saturated_last_ps - saturated_first_ps) / (saturated_frames - 1);
+      mean_cycles = (mean_ps + period_ps / 2) / period_ps;
+      $display("FIGURE solution_capacity_cycles %0d", mean_cycles);
+      if (mean_cycles > CAPACITY_LIMIT)
+        fail($sformatf("mean interval of saturated solutions %0d ps is over %0d cycles", mean_ps, CAPACITY_LIMIT));
     end
     if (errors == 0) begin
       $display("[%s] run %s done", stamp(), test_name);
@@ -645,6 +661,22 @@ module spc_tb;
         last_input_ps = word8_time[expected.id];
         measured_frames++;
       end
+    end
+
+    // Solutions of a saturated burst follow each other back to back, at the same interval
+    if (po_count > 0 && (expected.flags & PO_SATURATED) != 0) begin
+      if (saturated_frames == 1) begin
+        saturated_step_ps = po_first_ps - saturated_last_ps;
+      end else if (saturated_frames > 1) begin
+        interval = po_first_ps - saturated_last_ps;
+        if (interval - saturated_step_ps > 3 * period_ps || saturated_step_ps - interval > 3 * period_ps)
+          fail($sformatf("saturated solution interval %0d ps against %0d ps at the start of the burst", interval,
+                         saturated_step_ps));
+      end else begin
+        saturated_first_ps = po_first_ps;
+      end
+      saturated_last_ps = po_first_ps;
+      saturated_frames++;
     end
   endtask
 

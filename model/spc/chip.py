@@ -18,7 +18,9 @@ FIRST_EXTRA = 200         # the lookup ahead of the first solution after enable
 MEMORY = (1, 40)          # command to the access of a free memory
 SYNC = (0, 4)             # sync edge to its event
 SENDING = 100             # solution to the end of its position frame
+LOAD = (2, 25)            # start of a sample to the start and end of the load of its lengths
 PH_PERIOD_PS = 20000
+TIMING = {"accept": ACCEPT, "solution": SOLUTION, "busy": BUSY, "first_extra": FIRST_EXTRA}
 
 ID_VALUE = 0x53504301
 
@@ -97,7 +99,8 @@ class Counter:
 class Job:
     """One sample given to the solver."""
 
-    def __init__(self, frame_id, accept, start, lengths, first):
+    def __init__(self, frame_id, accept, start, lengths, first, timing):
+        self.timing = timing
         self.frame_id = frame_id
         self.accept = accept
         self.start = start
@@ -115,12 +118,14 @@ class Job:
         return self.start[0] > self.accept[1]
 
     def solution(self, period):
-        extra = FIRST_EXTRA if self.first else 0
-        return (self.start[0] + SOLUTION[0] * period, self.start[1] + (SOLUTION[1] + extra) * period)
+        span = self.timing["solution"]
+        extra = self.timing["first_extra"] if self.first else 0
+        return (self.start[0] + span[0] * period, self.start[1] + (span[1] + extra) * period)
 
     def end(self, period):
-        extra = FIRST_EXTRA if self.first else 0
-        return (self.start[0] + BUSY[0] * period, self.start[1] + (BUSY[1] + extra) * period)
+        span = self.timing["busy"]
+        extra = self.timing["first_extra"] if self.first else 0
+        return (self.start[0] + span[0] * period, self.start[1] + (span[1] + extra) * period)
 
     def sent(self, period):
         solution = self.solution(period)
@@ -147,6 +152,7 @@ class Chip:
     def __init__(self, period_ps=8696, lanes=3):
         self.period = period_ps
         self.lanes = lanes
+        self.timing = dict(TIMING)
         self.cal = [None] * 64
         self.profiles = [[None] * 512 for _ in range(8)]
         self.commands = []
@@ -238,6 +244,19 @@ class Chip:
         window = self.window(time, SYNC)
         self.syncs.append(window)
         self.events[EVENT["SYNC"]].put(window, 1)
+
+    def set_timing(self, time, **windows):
+        """Narrow the timing windows for the frames that end from time on.
+
+        The specification leaves the solver's cycle count open. A run that keeps the solver saturated narrows the
+        windows to the spans measured on the design, so that the model can tell which frames are held and which
+        are replaced.
+        """
+        self._order(time)
+        unknown = set(windows) - set(TIMING)
+        if unknown:
+            raise ValueError("unknown timing windows %s" % sorted(unknown))
+        self.timing = dict(self.timing, **windows)
 
     def ph_stop(self, time):
         self._order(time)
@@ -386,14 +405,18 @@ class Chip:
         self.preloaded[memory, word] = value
 
     # Phase link
-    def frame(self, frame_id, first_edge, last_edge, nbytes, words, low_edges=6):
+    def frame(self, frame_id, first_edge, last_edge, nbytes, words, low_edges=6, rising=True):
         """A frame whose first byte is on the ph_clk edge at first_edge and whose last byte is at last_edge.
 
         low_edges counts the ph_clk edges at which ph_frame was low before the frame. After a rejected frame the
-        receiver ignores the link until ph_frame has been low for a whole cycle, that is at two edges.
+        receiver ignores the link until ph_frame has been low for a whole cycle, that is at two edges. A frame whose
+        first byte is on a falling edge never starts, because ph_frame is high at the falling edge before each of
+        its rising edges, and the low edges around it do not add up to a cycle.
         """
         self._order(last_edge)
-        window = self.window(last_edge, ACCEPT)
+        if not rising:
+            return "ignored"
+        window = self.window(last_edge, self.timing["accept"])
         ignored = self.bad_end and low_edges < 2
         self.bad_end = False
         if ignored or self._dropped(frame_id, first_edge, last_edge, window):
@@ -455,13 +478,23 @@ class Chip:
         mark = self.enable_marks[-1][0] if self.enable_marks else -1
         first = last is None or last.accept[0] < mark
         if last is None or last.accept[0] < mark:
-            job = Job(frame_id, accept, accept, lengths, first)
-        elif last.start[1] < accept[0]:
+            job = Job(frame_id, accept, accept, lengths, first, self.timing)
+        elif last.start[1] + self.cycles(LOAD[0]) <= accept[0] and accept[1] < last.start[0] + self.cycles(LOAD[1]):
+            # The load restarts with the newer lengths, and the frame being loaded counts as an overrun
+            if last.committed:
+                raise Ambiguous("phase frame %d accepted in the load of a sample already given to the model" % frame_id)
+            last.aborted = True
+            self.counters["OVERRUNS"].step(accept)
+            self.events[EVENT["OVERRUN"]].put(accept, 1)
+            self.errors.append(accept)
+            job = Job(frame_id, accept, accept, lengths, last.first, self.timing)
+        elif last.start[1] + self.cycles(LOAD[1]) < accept[0]:
             end = last.end(self.period)
             if end[1] < accept[0]:
-                job = Job(frame_id, accept, accept, lengths, first)
+                job = Job(frame_id, accept, accept, lengths, first, self.timing)
             elif accept[1] < end[0]:
-                job = Job(frame_id, accept, (max(end[0], accept[0]), max(end[1], accept[1])), lengths, first)
+                job = Job(frame_id, accept, (max(end[0], accept[0]), max(end[1], accept[1])), lengths, first,
+                          self.timing)
             else:
                 raise Ambiguous("phase frame %d accepted as the sample before it may be ending" % frame_id)
         elif accept[1] < last.start[0] and last.held:
@@ -470,7 +503,7 @@ class Chip:
             self.events[EVENT["OVERRUN"]].put(accept, 1)
             self.errors.append(accept)
             job = Job(frame_id, accept, (max(last.start[0], accept[0]), max(last.start[1], accept[1])), lengths,
-                      last.first)
+                      last.first, self.timing)
         else:
             raise Ambiguous("phase frame %d accepted as a held frame may be starting" % frame_id)
         self._commit(before=accept[0])
@@ -625,7 +658,7 @@ class Chip:
                 spans = [(solution[0], job.end(self.period)[1])]
                 earliest = job.end(self.period)[0]
                 if job.first:
-                    spans.append((job.start[0], job.start[1] + self.cycles(FIRST_EXTRA)))
+                    spans.append((job.start[0], job.start[1] + self.cycles(job.timing["first_extra"])))
             for span in spans:
                 if overlaps(span, (start, end)):
                     if window[0] > job.start[1] and span[0] == job.start[0]:

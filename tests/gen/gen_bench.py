@@ -2,6 +2,7 @@
 """Chip testbench vectors"""
 
 import argparse
+import contextlib
 import os
 import sys
 import time
@@ -11,6 +12,7 @@ ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 sys.path.insert(0, HERE)
 
+from spc import map_interp, solver  # noqa: E402
 from spc.chip import Ambiguous  # noqa: E402
 from stage import Stage  # noqa: E402
 from vectors import Bench, MASK32, SOLVE_EN, RX_RST, SOLVER_RST, PO_RST  # noqa: E402
@@ -21,6 +23,20 @@ INTERVAL = 10 * US
 EVENTS_ALL = 0x7F
 TRAVEL = 2.0e7
 TRAVEL_FRAMES = 60
+
+# Saturated burst of the workload run. The specification leaves the solver's cycle count open, so the burst narrows
+# the model's windows to the spans measured on the design at two lanes: the commit 8 cycles after the last byte, the
+# solution 732 cycles and the next held sample 874 cycles after the commit.
+BUSY_CYCLES = 874
+BURST_TIMING = {"accept": (6, 10), "solution": (726, 742), "busy": (872, 876)}
+BURST_PERIODS = 5
+BURST_OFFSETS = (250, 550)
+
+# Commit of the frame that meets the load of a held sample, in cycles after that sample starts
+LOAD_TARGET = 13
+
+# The spi run moves the home height of one axis at a time by up to this many u
+HOME_OFFSET_MAX = 7
 
 
 def start_chip(bench, stage, reset_length=100000, load=True):
@@ -100,6 +116,26 @@ def workload(stage, bench):
     check_counters(bench, idle_end + US)
     bench.write("EVENTS", EVENTS_ALL)
     bench.read("EVENTS")
+
+    # Saturated burst: two frames in every solution time, so that each solution is followed at once by the next
+    # and the first of the two frames is replaced by the second
+    begin = bench.phase_edge_after(bench.spi_free + 2 * US)
+    bench.note("saturated burst", begin)
+    bench.timing(begin, **BURST_TIMING)
+    _, _, last = bench.frame(stage.next_phases(), at=begin, saturated=True)
+    commit = last + bench.cycles(8)
+    for period in range(BURST_PERIODS):
+        for offset in BURST_OFFSETS:
+            target = commit + bench.cycles(period * BUSY_CYCLES + offset)
+            _, _, last = bench.frame(stage.next_phases(), at=target - 39 * 10000 - bench.cycles(8), saturated=True)
+
+    # A frame that arrives while a held sample loads its lengths replaces that sample
+    bench.note("a frame in the load of a held sample", settle(bench, last))
+    _, _, last = bench.frame(stage.next_phases(), at=settle(bench, last))
+    commit = last + bench.cycles(8)
+    for offset in (BURST_OFFSETS[0], BUSY_CYCLES + LOAD_TARGET):
+        _, _, last = bench.frame(stage.next_phases(), at=commit + bench.cycles(offset) - 39 * 10000 - bench.cycles(8))
+    check_counters(bench, settle(bench, last))
     return bench
 
 
@@ -347,8 +383,31 @@ def spi(stage, bench):
     bench.write("EVENTS", 1 << 5)
     bench.read("EVENTS")
 
-    # Memory access against a running solve and lookup
+    # First solutions at home, each with the home height of one axis moved so that the low fraction bits of its
+    # spot show. The stage stays at home, so the lengths stay zero.
     bench.load(stage.cal, stage.profiles, stage.points)
+    offsets = home_offsets(stage)
+    homes = []
+    bench.note("first solutions at home", bench.spi_free)
+    for axis, offset in enumerate(offsets):
+        stage.home_offsets = [offset if index == axis else 0 for index in range(8)]
+        stage.calibrate()
+        address = solver.CAL_HOME + axis // 2
+        if axis % 2 == 0 and axis > 0:
+            bench.mem_write(8, address - 1, stage.cal[address - 1])
+        bench.mem_write(8, address, stage.cal[address])
+        bench.write("CTRL", SOLVE_EN | SOLVER_RST)
+        bench.write("CTRL", SOLVE_EN)
+        frame_id, _, last = bench.frame(stage.phases(), at=bench.spi_free + US)
+        homes.append(frame_id)
+        bench.idle_spi(last + bench.cycles(1600))
+    stage.home_offsets = [0] * 8
+    stage.calibrate()
+    bench.mem_write(8, solver.CAL_HOME + 3, stage.cal[solver.CAL_HOME + 3])
+    bench.cases = {"offsets": offsets, "homes": homes}
+
+    # Memory access against a running solve and lookup
+    bench.write("CTRL", SOLVE_EN | SOLVER_RST)
     bench.write("CTRL", SOLVE_EN)
     stage.move(velocity=[2.0e4, 1.0e4, 200.0, 0.0, 0.0, 3.0e-8], index_rate=5.0e-9, wobble=True)
     begin = first_samples(bench, stage, bench.phase_edge_after(bench.spi_free + 2 * US))
@@ -414,7 +473,7 @@ def link(stage, bench):
     bench.write("IRQ_MASK", 1 << 1 | 1 << 6)
 
     # Enable with the stage away from home, so that the first prediction is zero-order from a moved pose
-    stage.move(velocity=[1.0e4, -3.0e4, 100.0, 0.0, 0.0, 2.0e-8], index_rate=1.0e-8, wobble=True)
+    stage.move(velocity=[1.0e4, -3.0e4, 100.0, 0.0, 0.0, 1.0e-4], index_rate=1.0e-8, wobble=True)
     ids, last = run_frames(bench, stage, 3, bench.phase_edge_after(bench.spi_free + US), interval=INTERVAL // 2)
     bench.write("CTRL", SOLVE_EN, at=last + US)
     begin = first_samples(bench, stage, bench.phase_edge_after(bench.spi_free + 2 * US))
@@ -444,6 +503,18 @@ def link(stage, bench):
     bench.note("frame of 43 bytes followed at once by another", begin - US)
     ids, last = run_frames(bench, stage, 1, begin)
     bench.frame(stage.phases(), at=last + 100000, nbytes=43)
+    bench.frame(stage.phases(), follow=True)
+    run_frames(bench, stage, 1, begin + INTERVAL)
+    bench.read("FRAMES", at=begin + 3 * US)
+    bench.read("FRAME_ERRORS")
+    begin += 2 * INTERVAL
+
+    # A frame of 42 bytes, then ph_frame low at a single rising edge and later at a single falling edge. The
+    # receiver never sees a whole low cycle, so it must ignore both frames after the long one.
+    bench.note("frame of 42 bytes followed by single low edges", begin - US)
+    ids, last = run_frames(bench, stage, 1, begin)
+    bench.frame(stage.phases(), at=last + 100000, nbytes=42)
+    bench.frame(stage.phases(), falling=True)
     bench.frame(stage.phases(), follow=True)
     run_frames(bench, stage, 1, begin + INTERVAL)
     bench.read("FRAMES", at=begin + 3 * US)
@@ -553,6 +624,133 @@ def numerics(stage, bench):
     return bench
 
 
+@contextlib.contextmanager
+def changed_model(profiles=None, axis=None, bit=None, tangent=None):
+    """Make the solver model look up one axis's spots with a fraction bit cleared, or use a zero tangent."""
+    lookup = map_interp.lookup
+    run = solver.Solver._run
+
+    def cleared(words, spot):
+        if words is profiles[axis]:
+            spot = map_interp.clamp_spot(spot) & ~(1 << bit)
+        return lookup(words, spot)
+
+    def flat(model, items):
+        if items is solver.INDEX_ITEMS:
+            model.rf[solver.tangent(tangent)] = 0
+        return run(model, items)
+
+    if bit is not None:
+        map_interp.lookup = cleared
+    if tangent is not None:
+        solver.Solver._run = flat
+    try:
+        yield
+    finally:
+        map_interp.lookup = lookup
+        solver.Solver._run = run
+
+
+def first_solution(stage, **change):
+    """The position words of the first solution at home after the solver is enabled."""
+    model = solver.Solver(stage.cal, stage.profiles)
+    model.set_enable(True)
+    with changed_model(stage.profiles, **change):
+        return model.sample([0] * 9)[0]
+
+
+def spots_near(spot):
+    """Spot words with both low fraction bits set, nearest first."""
+    start = int(round(spot * 65536)) | 3
+    for distance in range(0, 1 << 16, 4):
+        yield start + distance
+        yield start - distance - 4
+
+
+def fraction_shown(stage, axis):
+    expected = first_solution(stage)
+    return all(first_solution(stage, axis=axis, bit=bit) != expected for bit in (0, 1))
+
+
+def place_edge_spots(stage):
+    """Put each home spot where clearing fraction bit 0 or bit 1 moves the height by 1 u."""
+    for axis in range(8):
+        profile = stage.profiles[axis]
+        for word in spots_near(stage.geometry["spot"][axis]):
+            height = map_interp.lookup(profile, word)[0]
+            if all(map_interp.lookup(profile, word & ~(1 << bit))[0] != height for bit in (0, 1)):
+                stage.geometry["spot"][axis] = word / 65536.0
+                break
+    stage.calibrate()
+
+
+def home_offsets(stage):
+    """For each axis alone, the smallest home offset at which its low fraction bits change the first solution.
+
+    A height move of 1 u shifts the pose by about a quarter of a u, which the solver's rounding hides at most
+    operating points. Offsets stay within 7 u, so that the lengths at home still round to zero.
+    """
+    offsets = []
+    for axis in range(8):
+        for offset in sorted(range(-HOME_OFFSET_MAX, HOME_OFFSET_MAX + 1), key=abs):
+            stage.home_offsets = [offset if index == axis else 0 for index in range(8)]
+            stage.calibrate()
+            if fraction_shown(stage, axis):
+                offsets.append(offset)
+                break
+        else:
+            raise Ambiguous("no home offset shows the low fraction bits of axis %d" % axis)
+    stage.home_offsets = [0] * 8
+    stage.calibrate()
+    return offsets
+
+
+def replay(bench, stage, **change):
+    """Replay the samples that the chip model solved, on a fresh solver model, and return its position words.
+
+    Valid for runs with one enable and no solver reset.
+    """
+    model = solver.Solver(stage.cal, stage.profiles)
+    model.set_enable(True)
+    with changed_model(stage.profiles, **change):
+        return [model.sample(job.lengths) for job, _ in bench.chip.outputs]
+
+
+def check_replay(bench, stage):
+    expected = replay(bench, stage)
+    for (job, words), (pose, status) in zip(bench.chip.outputs, expected):
+        if words[:6] != pose or words[6] & 0x3FF != status:
+            raise Ambiguous("the replay differs from the chip model at phase frame %d" % job.frame_id)
+    return expected
+
+
+def check_link(bench, stage):
+    """Confirm from the model that the tangent of every axis shows in the position frames of the link run."""
+    expected = check_replay(bench, stage)
+    counts = []
+    for axis in range(8):
+        changed = replay(bench, stage, tangent=axis)
+        counts.append(sum(1 for seen, words in zip(changed, expected) if seen != words))
+        if counts[-1] == 0:
+            raise Ambiguous("a zero tangent on axis %d changes no frame of the link run" % axis)
+    return ["a zero tangent changes %d to %d frames on each axis" % (min(counts), max(counts))]
+
+
+def check_fraction(bench, stage):
+    """Confirm from the model that the first solutions at home of the spi run show every low fraction bit."""
+    outputs = {job.frame_id: words for job, words in bench.chip.outputs}
+    for axis, (offset, frame_id) in enumerate(zip(bench.cases["offsets"], bench.cases["homes"])):
+        stage.home_offsets = [offset if index == axis else 0 for index in range(8)]
+        stage.calibrate()
+        if outputs[frame_id][:6] != first_solution(stage):
+            raise Ambiguous("the first solution at home of phase frame %d differs from the replay" % frame_id)
+        if not fraction_shown(stage, axis):
+            raise Ambiguous("the first solution at home of phase frame %d hides a fraction bit" % frame_id)
+    stage.home_offsets = [0] * 8
+    stage.calibrate()
+    return ["clearing fraction bit 0 or 1 of any axis changes a first solution at home"]
+
+
 def check_numerics(bench):
     """Confirm from the model that the numerics run reaches the cases it is meant to reach."""
     chip = bench.chip
@@ -597,27 +795,44 @@ RUNS = {"workload": workload, "resets": resets, "reset_min": reset_min, "spi": s
         "numerics": numerics}
 # The numerics run moves the beam spots slowly, from near the profiles' ends, so that long travel reaches the
 # clamps while touching few profile points. The link run moves them a fifth of a point or more a sample, so that
-# the spot prediction shows in the heights.
+# the spot prediction shows in the heights. The link and spi runs use rough profiles, whose tangents are large enough
+# to show in the results, and the spi run puts its home spots where the low fraction bits move the heights. The
+# resets run reverses rx, so that the rx-y entry of the normal matrix is positive, and has larger cross gains.
 STAGES = {"numerics": {"spots": [6.5, 5.2, 504.0, 505.5, 503.2, 506.1, 504.7, 505.9], "spot_scale": 1.0 / 24},
-          "link": {"spot_scale": 100.0}}
+          "link": {"spot_scale": 100.0, "rough": True},
+          "spi": {"rough": True},
+          "resets": {"misalignment": 25.0, "reverse_rx": True}}
+EDGE_SPOTS = {"spi"}
+SEEDS = {name: number + 11 for number, name in enumerate(sorted(RUNS))}
 # Every run starts from a random state of its own.
 PLUSARGS = {name: "+verilator+rand+reset+2 +verilator+seed+%d" % (number + 11) for number, name in enumerate(RUNS)}
 
 
+def make_stage(name, seed):
+    stage = Stage(seed, **STAGES.get(name, {}))
+    if name in EDGE_SPOTS:
+        place_edge_spots(stage)
+    return stage
+
+
 def generate(name, output):
     """Write one run: a dry pass learns the profile points that the run reads, then the real pass loads them."""
-    seed = sorted(RUNS).index(name) + 11
-    stage = Stage(seed, **STAGES.get(name, {}))
+    seed = SEEDS[name]
+    stage = make_stage(name, seed)
     dry = Bench(name, seed, dry=True)
     RUNS[name](stage, dry)
     dry.finish(None)
-    stage = Stage(seed, **STAGES.get(name, {}))
+    stage = make_stage(name, seed)
     stage.points = {(memory, word) for memory, word in dry.chip.touched if memory < 8}
     bench = Bench(name, seed)
     RUNS[name](stage, bench)
     summary = bench.finish(os.path.join(output, name + ".vec"))
     if name == "numerics":
         summary["cases"] = check_numerics(bench)
+    if name == "link":
+        summary["cases"] = check_link(bench, stage)
+    if name == "spi":
+        summary["cases"] = check_fraction(bench, stage)
     return summary
 
 

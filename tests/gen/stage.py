@@ -8,6 +8,25 @@ from spc import solver
 MASK32 = 0xFFFFFFFF
 
 
+def rough_profiles(seed, amplitudes=(12000, 10000, 8000)):
+    """Mirror profiles with short waves, so that tangents reach 10^4 u per point."""
+    rng = random.Random(seed + 1000)
+    profiles = []
+    for _ in range(8):
+        terms = [(rng.choice((-1, 1)) * amplitude, rng.uniform(0, 2 * math.pi), rng.randint(17, 70))
+                 for amplitude in amplitudes]
+        words = []
+        for point in range(512):
+            angle = 2 * math.pi * point / 512
+            value = sum(a * math.sin(n * angle + phase) for a, phase, n in terms)
+            slope = sum(a * n * 2 * math.pi / 512 * math.cos(n * angle + phase) for a, phase, n in terms)
+            value = int(round(max(min(value, 32767), -32768)))
+            slope = int(round(max(min(slope, 32767), -32768)))
+            words.append(((value & 0xFFFF) << 16) | (slope & 0xFFFF))
+        profiles.append(words)
+    return profiles
+
+
 class Stage:
     """An example stage geometry, its profiles and calibration, and a pose that the runs move frame by frame.
 
@@ -15,16 +34,23 @@ class Stage:
     receiver's first frame after a reset is taken at the zero pose, as the truth function assumes.
     """
 
-    def __init__(self, seed=1, spots=None, spot_scale=1.0):
+    def __init__(self, seed=1, spots=None, spot_scale=1.0, rough=False, misalignment=1.0, reverse_rx=False):
         self.rng = random.Random(seed)
         self.geometry = solver.example_geometry(seed)
         if spots is not None:
             self.geometry["spot"] = list(spots)
         for axis in range(8):
             self.geometry["spot_gain"][axis] = [gain * spot_scale for gain in self.geometry["spot_gain"][axis]]
-        self.profiles = solver.example_profiles(seed)
-        self.cal = solver.make_cal(self.geometry, self.profiles)
-        self.exact = solver.decode_cal(self.cal)
+        # Scale the small cross gains of the translations, and reverse rx where asked
+        for row in self.geometry["gain"]:
+            for coord in range(3):
+                if abs(row[coord]) < 0.1:
+                    row[coord] *= misalignment
+            if reverse_rx:
+                row[3] = -row[3]
+        self.profiles = rough_profiles(seed) if rough else solver.example_profiles(seed)
+        self.home_offsets = [0] * 8
+        self.calibrate()
         self.offsets = [self.rng.getrandbits(32) for _ in range(9)]
         self.pose = [0.0] * 6
         self.index = 1.0
@@ -33,6 +59,19 @@ class Stage:
         self.wobble = 0.0
         self.count = 0
         self.points = None
+
+    def calibrate(self):
+        """Write the calibration words of the geometry, and take back the values that they hold exactly.
+
+        A home offset moves an axis's home height away from the profile's height at the home spot, in u.
+        """
+        self.cal = solver.make_cal(self.geometry, self.profiles)
+        for axis, offset in enumerate(self.home_offsets):
+            address = solver.CAL_HOME + axis // 2
+            shift = 32 * (axis % 2)
+            home = solver.signed(self.cal[address] >> shift, 32) + offset
+            self.cal[address] = self.cal[address] & ~(MASK32 << shift) | (home & MASK32) << shift
+        self.exact = solver.decode_cal(self.cal)
 
     def lengths(self):
         return solver.truth(self.exact, self.profiles, self.pose, self.index)

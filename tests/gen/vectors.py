@@ -16,6 +16,7 @@ MASK32 = 0xFFFFFFFF
 MAY_CUT = 1
 MEASURED = 2
 MUST_CUT = 4
+SATURATED = 8
 
 REGISTER = {"ID": 0x00, "CTRL": 0x01, "STATUS": 0x02, "EVENTS": 0x03, "IRQ_MASK": 0x04, "MEM_ADDR": 0x05,
             "MEM_WDATA0": 0x06, "MEM_WDATA1": 0x07, "MEM_CMD": 0x08, "MEM_RDATA0": 0x09, "MEM_RDATA1": 0x0A,
@@ -51,6 +52,7 @@ class Bench:
         self.last_end = -6
         self.frame_count = 0
         self.word8 = {}
+        self.saturated = set()
         self.latest = 0
         self.shadow = {}
         self.write_spans = {}
@@ -175,33 +177,43 @@ class Bench:
             self.mem_write(axis, point, profiles[axis][point])
 
     # Phase link
-    def frame(self, phases=None, words=None, at=0, nbytes=40, corrupt=False, measured=False, follow=False):
+    def frame(self, phases=None, words=None, at=0, nbytes=40, corrupt=False, measured=False, follow=False,
+              saturated=False, falling=False):
         """One phase frame from the first rising edge at or after at; returns its id and first and last edges.
 
         With follow, the frame starts at the first rising edge after the previous one, so that ph_frame is low
-        only at the falling edge between them.
+        only at the falling edge between them. With falling, it starts at the falling edge after the rising edge
+        that follows the previous frame, so that ph_frame is low at that rising edge only. A saturated frame that
+        is solved counts towards the capacity figure.
         """
         if words is None:
             words = receiver.frame_words([phase & MASK32 for phase in phases])
         words = list(words)
         if corrupt:
             words[9] ^= 1 << self.rng.randrange(32)
-        if follow:
-            edge = self.last_end // 2 + 1
+        if falling:
+            if self.last_end % 2:
+                raise ValueError("%s: a frame from a falling edge must follow one that ends on a falling edge"
+                                 % self.name)
+            half = self.last_end + 1
+        elif follow:
+            half = 2 * (self.last_end // 2 + 1)
         else:
-            edge = max(self.next_edge, math.ceil((at - self.ph_offset + PH_HALF_PS // 2) / (2 * PH_HALF_PS)))
-        low_edges = 2 * edge - self.last_end
+            half = 2 * max(self.next_edge, math.ceil((at - self.ph_offset + PH_HALF_PS // 2) / (2 * PH_HALF_PS)))
+        low_edges = half - self.last_end
         frame_id = self.frame_count
         self.frame_count += 1
-        first = self.edge_time(2 * edge)
-        last = self.edge_time(2 * edge + nbytes - 1)
-        self.word8[frame_id] = self.edge_time(2 * edge + 35)
-        self.frames.append("P %d %d %d %s" % (frame_id, edge, nbytes, " ".join("%08x" % word for word in words)))
-        self.next_edge = edge + (nbytes + 1) // 2 + 3
-        self.last_end = 2 * edge + nbytes
-        self._event(last, "frame", frame_id, first, last, nbytes, words, low_edges)
+        first = self.edge_time(half)
+        last = self.edge_time(half + nbytes - 1)
+        self.word8[frame_id] = self.edge_time(half + 35)
+        self.frames.append("P %d %d %d %s" % (frame_id, half, nbytes, " ".join("%08x" % word for word in words)))
+        self.next_edge = (half + nbytes + 1) // 2 + 3
+        self.last_end = half + nbytes
+        self._event(last, "frame", frame_id, first, last, nbytes, words, low_edges, not falling)
         if measured:
             self._event(last + 1, "measure", frame_id)
+        if saturated:
+            self.saturated.add(frame_id)
         return frame_id, first, last
 
     def phase_edge_after(self, time):
@@ -212,6 +224,10 @@ class Bench:
     def after_rx_reset(self, edge48):
         """The first rising ph_clk edge at which a frame may start once a receiver reset cleared at edge48 ends."""
         return self.phase_edge_after(edge48 + 2 * self.cycles(4) + 3 * 2 * PH_HALF_PS + PH_HALF_PS)
+
+    def timing(self, at, **windows):
+        """Narrow the model's timing windows, in clk cycles, for the frames that end from at on."""
+        self._event(at, "set_timing", at, windows)
 
     # Pins
     def _pin(self, time, text):
@@ -284,6 +300,8 @@ class Bench:
                 chip.job(args[0]).cut = True
             elif method == "measure":
                 chip.job(args[0]).measured = True
+            elif method == "set_timing":
+                chip.set_timing(args[0], **args[1])
             else:
                 getattr(chip, method)(*args)
         chip.finish(end)
@@ -318,6 +336,7 @@ class Bench:
         outputs = []
         for job, words in chip.outputs:
             flags = (MAY_CUT | MUST_CUT if job.cut else 0) | (MEASURED if job.measured else 0)
+            flags |= SATURATED if job.frame_id in self.saturated else 0
             outputs.append("O %d %d %s" % (job.frame_id, flags, " ".join("%08x" % word for word in words)))
 
         with open(path, "w") as handle:
