@@ -7,16 +7,17 @@ area without fill cells. Overflow counts global-route tracks over the physical c
 capacity that the flow reserves in brackets. DRC counts the router's violations, and on a sign-off row the
 markers of the kit's deck that sign-off counts.
 
-=====================  ======================  ========  ========  =======  ==========  =====  ============  =======================
-Run                    Stage reached           WNS       TNS       Hold     Overflow    DRC    Area (um2)    Record
-=====================  ======================  ========  ========  =======  ==========  =====  ============  =======================
-make gds, two lanes    clock tree              -3.227    n/a       +0.100   n/a         n/a    1,194,073     scan_cross paths only
-make gds, two lanes    global route            -2.92     -5.74     n/a      0 (83)      n/a    1,225,796     scan_cross paths only
-make gds, two lanes    chip GDS                -2.98     -5.62     +0.06    0 (83)      0      1,225,818     ``02-first-signoff.rst``
-make gds, two lanes    sign-off, FAIL          -2.876    -5.731    +0.042   0 (83)      39     1,225,818     ``02-first-signoff.rst``
-make gds, two lanes    clock tree              -5.729    n/a       +0.100   n/a         n/a    n/a           ``03-fill-and-timing.rst``
-make gds, two lanes    global route            -5.348    -21.46    n/a      0 (219)     n/a    n/a           ``03-fill-and-timing.rst``
-make gds, two lanes    chip GDS, own fill      -5.33     -25.86    +0.071   0 (219)     0      1,226,080     ``03-fill-and-timing.rst``
-make density           density deck, FAIL      n/a       n/a       n/a      n/a         2      n/a           ``03-fill-and-timing.rst``
-make gds, two lanes    sign-off timing, FAIL   -5.408    -32.49    +0.043   0 (219)     n/a    1,226,080     ``03-fill-and-timing.rst``
-=====================  ======================  ========  ========  =======  ==========  =====  ============  =======================
+====================  =====================  ======  ======  ======  ========  ======  ==========  ==========================
+Run                   Stage reached          WNS     TNS     Hold    Overflow  DRC     Area (um2)  Record
+====================  =====================  ======  ======  ======  ========  ======  ==========  ==========================
+make gds, two lanes   clock tree             -3.227  n/a     +0.100  n/a       n/a     1,194,073   scan_cross paths only
+make gds, two lanes   global route           -2.92   -5.74   n/a     0 (83)    n/a     1,225,796   scan_cross paths only
+make gds, two lanes   chip GDS               -2.98   -5.62   +0.06   0 (83)    0       1,225,818   ``02-first-signoff.rst``
+make gds, two lanes   sign-off, FAIL         -2.876  -5.731  +0.042  0 (83)    39      1,225,818   ``02-first-signoff.rst``
+make gds, two lanes   clock tree             -5.729  n/a     +0.100  n/a       n/a     n/a         ``03-fill-and-timing.rst``
+make gds, two lanes   global route           -5.348  -21.46  n/a     0 (219)   n/a     n/a         ``03-fill-and-timing.rst``
+make gds, two lanes   chip GDS, own fill     -5.33   -25.86  +0.071  0 (219)   0       1,226,080   ``03-fill-and-timing.rst``
+make density          density deck, FAIL     n/a     n/a     n/a     n/a       2       n/a         ``03-fill-and-timing.rst``
+make gds, two lanes   sign-off timing, FAIL  -5.408  -32.49  +0.043  0 (219)   n/a     1,226,080   ``03-fill-and-timing.rst``
+make signoff, frozen  sign-off, FAIL         -0.064  -0.064  +0.038  0         244923  1,224,756   ``04-final-signoff.rst``
+====================  =====================  ======  ======  ======  ========  ======  ==========  ==========================
