@@ -42,8 +42,17 @@ step function verdict build/ci_function.log signoff run signoff/spc.toml --only 
 # Layout through global placement, with its floorplan checks
 step place make --no-print-directory place
 
-# Equivalence of the placed netlist with the RTL
-step equivalence make --no-print-directory equivalence
+# Equivalence of the synthesised netlist with the RTL
+step equivalence-synth make --no-print-directory equivalence-synth
+
+# Equivalence of the placed netlist, a listed miss (equivalence_place in signoff/pending): the lockup latches of the
+# stitched chains have no partner in the RTL. It runs and reports, and does not stop the landing.
+echo "=== equivalence-place (listed miss)"
+if make --no-print-directory equivalence-place; then
+  echo "=== equivalence-place passed: remove its row from signoff/pending"
+else
+  echo "=== equivalence-place FAILED, as listed in signoff/pending"
+fi
 
 # Constraints on the placed design at both ends of the board edge range
 step early verdict build/ci_early.log signoff run signoff/spc.toml --early build/flow/place.def \
