@@ -107,3 +107,8 @@ max = 1150
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1000
+
+# Outline frozen with the RTL: square core at 52% starting utilisation inside the 56-pad ring
+[[goal]]
+figure = "die_area_um2"
+max = 6280000
