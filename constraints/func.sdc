@@ -1,7 +1,7 @@
 # Functional mode
 
 # Board edge rate and load, set per sign-off run
-if {![info exists input_edge_ns]} { set input_edge_ns 3.5 }
+if {![info exists input_edge_ns]} { set input_edge_ns 3.0 }
 if {![info exists board_load_pf]} { set board_load_pf 10.0 }
 if {![info exists po_clk_load_pf]} { set po_clk_load_pf $board_load_pf }
 if {![info exists po_data_load_pf]} { set po_data_load_pf $board_load_pf }

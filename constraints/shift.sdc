@@ -1,7 +1,7 @@
 # Scan shift mode
 
 # Board edge rate and load, set per sign-off run
-if {![info exists input_edge_ns]} { set input_edge_ns 3.5 }
+if {![info exists input_edge_ns]} { set input_edge_ns 3.0 }
 if {![info exists board_load_pf]} { set board_load_pf 10.0 }
 
 # Core clock at the tester's shift rate. The clock multiplexers put it on the phase link and SPI flops too.

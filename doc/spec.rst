@@ -182,8 +182,9 @@ south   clk, rst_n, sync, spi_sclk, spi_cs_n, spi_mosi, irq,          VDD x2, VS
 north   test_mode, scan_en, scan_in[2:0], scan_out[2:0]               VDD, VSS, IOVDD x2, IOVSS x2
 ======  ============================================================  ===========================================
 
-Inputs use sg13g2_IOPadIn. The south and north outputs use sg13g2_IOPadOut16mA, and the ten position-link outputs
-use sg13g2_IOPadOut30mA. The output pads' Liberty capacitance limits lie below the 10 pF board load although their
+The board drives every input with edges of 0.12 to 3.0 ns (10 to 90%), inside the input pad's own limit of
+3.5 ns, and loads every output with up to 10 pF. Inputs use sg13g2_IOPadIn. The south and north outputs use
+sg13g2_IOPadOut16mA, and the ten position-link outputs use sg13g2_IOPadOut30mA. The output pads' Liberty capacitance limits lie below the 10 pF board load although their
 tables reach it, so each output pad's outside pin is listed in the sign-off configuration and held to its tables'
 range.
 

@@ -11,10 +11,10 @@ synth = "build/flow/synth/spc_chip.v"
 def = "build/flow/results/ihp-sg13g2/spc/base/6_final.def"
 gds = "build/flow/spc_chip.gds"
 
-# The input pads' fall delay follows the board's edge rate, so each mode is run at both ends of the edge range:
-# once as it stands (3.5 ns) and once with -D input_edge_ns=0.12.
+# The input pads' fall delay follows the board's edge rate, so each mode is run at both ends of the board's
+# range of 0.12 to 3.0 ns (10 to 90%): once as it stands and once with -D input_edge_ns=0.12.
 [vars]
-input_edge_ns = "3.5"
+input_edge_ns = "3.0"
 
 [[mode]]
 name = "func"
