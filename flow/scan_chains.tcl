@@ -159,20 +159,85 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend ordered {*}[band_order [dict get $groups [lindex $entry 0]] $band up]
   }
 
-  # Keep a synchroniser's first stage off the end of the chain, where scan_out would sample it
-  set last [expr {[llength $ordered] - 1}]
-  if {[string match *.stage1* [[lindex $ordered $last 0] getName]]} {
-    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-      set candidate [lindex $ordered $index]
-      if {[lindex $candidate 1] eq [lindex $ordered $last 1] && ![string match *.stage1* [[lindex $candidate 0] getName]]} {
-        lset ordered $index [lindex $ordered $last]
-        lset ordered $last $candidate
-        break
-      }
-    }
-    if {[string match *.stage1* [[lindex $ordered $last 0] getName]]} { error "Scan: chain $chain ends on a synchroniser" }
-  }
   lappend chains $ordered
+}
+
+# Put each synchroniser's second stage right behind its first, in the first stage's chain, so that the first
+# stage feeds its own second stage and nothing else
+proc second_stage_name {name} {
+  if {[regexp {^(.*)\.stage1(\\?\[[0-9]+\\?\])?\$} $name -> prefix bit]} { return "$prefix.q$bit" }
+  return ""
+}
+set stage_pairs [dict create]
+foreach chain_flops $chains {
+  foreach flop $chain_flops {
+    set partner [second_stage_name [[lindex $flop 0] getName]]
+    if {$partner ne ""} { dict set stage_pairs $partner [[lindex $flop 0] getName] }
+  }
+}
+set seconds [dict create]
+set regrouped {}
+foreach chain_flops $chains {
+  set kept {}
+  foreach flop $chain_flops {
+    set name [[lindex $flop 0] getName]
+    regsub {\$.*$} $name {} base
+    if {[dict exists $stage_pairs $base]} {
+      dict set seconds [dict get $stage_pairs $base] $flop
+    } else {
+      lappend kept $flop
+    }
+  }
+  lappend regrouped $kept
+}
+set chains {}
+foreach chain_flops $regrouped {
+  set joined {}
+  foreach flop $chain_flops {
+    lappend joined $flop
+    set name [[lindex $flop 0] getName]
+    if {[dict exists $seconds $name]} {
+      set second [dict get $seconds $name]
+      if {[lindex $second 1] ne [lindex $flop 1]} { error "Scan: $name and its second stage are on different clock branches" }
+      lappend joined $second
+      dict unset seconds $name
+    }
+  }
+  lappend chains $joined
+}
+if {[dict size $seconds]} { error "Scan: second stages without their first: [dict keys $seconds]" }
+puts "Scan: [dict size $stage_pairs] synchroniser stages kept together"
+
+# End each chain on a flop with a real reset, so that scan_out is known from reset on. A flop without reset has
+# its reset pin tied high. Synchroniser stages are left where they are.
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { return 0 }
+  foreach load [[$pin getNet] getITerms] {
+    if {[$load isOutputSignal] && [string match sg13g2_tie* [[[$load getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set chain_flops [lindex $chains $chain]
+  set last [expr {[llength $chain_flops] - 1}]
+  set end_group [lindex $chain_flops $last 1]
+  set found -1
+  foreach pass {same any} {
+    for {set index $last} {$index >= 0 && $found < 0} {incr index -1} {
+      set flop [lindex $chain_flops $index]
+      set name [[lindex $flop 0] getName]
+      regsub {\$.*$} $name {} base
+      if {[string match *.stage1* $name] || [dict exists $stage_pairs $base]} continue
+      if {$pass eq "same" && [lindex $flop 1] ne $end_group} continue
+      if {[has_reset [lindex $flop 0]]} { set found $index }
+    }
+    if {$found >= 0} break
+  }
+  if {$found < 0} { error "Scan: chain $chain has no flop with a reset to end on" }
+  set flop [lindex $chain_flops $found]
+  lset chains $chain [concat [lreplace $chain_flops $found $found] [list $flop]]
+  puts "Scan: chain $chain ends on [[lindex $flop 0] getName], [expr {$last - $found}] places from the end"
 }
 
 # Scan enable from the core side of its pad
@@ -180,7 +245,8 @@ set enable_net [pin_net $block [pad_pin $block scan_en p2c] scan_enable]
 
 # Stitch each chain from its scan_in pad to its scan_out pad. A lockup latch, open while the clock of its
 # rising-edge neighbour is low, goes wherever the branch or the edge changes, so that shift holds across the
-# skew between branches.
+# skew between branches. It is placed at the flop it feeds, because its output has only half a cycle in
+# functional mode and its input a whole one.
 set latches 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous {}
@@ -200,9 +266,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$latch findITerm D] connect $data
       set data [odb::dbNet_create $block "scan_lockup_out_$latches"]
       [$latch findITerm Q] connect $data
-      set launch_box [$launch getBBox]
+      set sink_box [$inst getBBox]
       foreach cell [list $latch $tie] {
-        $cell setLocation [$launch_box xMin] [$launch_box yMin]
+        $cell setLocation [$sink_box xMin] [$sink_box yMin]
         $cell setPlacementStatus PLACED
       }
       incr latches

@@ -25,6 +25,8 @@ PIN_EDGE = {"N": "south", "FS": "north", "S": "north", "FN": "south", "W": "east
 EDGE_ORIENT = {"north": {"N"}, "south": {"FS"}, "west": {"W"}, "east": {"E"}}
 CHANNEL_UM = 40.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SYNC_STAGE = re.compile(r"^(?P<unit>.+)\.(?P<stage>stage1|q)(?P<bit>\[\d+\])?(?:\$.*)?$")
+FLOP = re.compile(r"^sg13g2_s?df")
 
 failures = []
 
@@ -82,6 +84,48 @@ def read_def(path):
     return units, die, rows, components, port_pads, wire_layers
 
 
+def read_connections(text):
+    body = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    masters = {name.replace("\\", ""): master for name, master in re.findall(r"^\s+- (\S+) (\S+)", body, re.M)}
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    pin_nets = {}
+    net_pins = {}
+    for net, connections in re.findall(r"^\s*- (\S+)((?:\s*\([^()]*\))*)", nets, re.M):
+        pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)[^()]*\)", connections)]
+        net_pins[net] = pins
+        for pin in pins:
+            pin_nets[pin] = net
+    return masters, pin_nets, net_pins
+
+
+def check_synchronisers(text):
+    """Every load of a synchroniser's first stage must be the D or SCD pin of its own second stage."""
+    masters, pin_nets, net_pins = read_connections(text)
+    stages = {}
+    for name, master in masters.items():
+        found = SYNC_STAGE.match(name)
+        if found and FLOP.match(master):
+            stages[(found["unit"], found["bit"] or "", found["stage"])] = name
+    firsts = sorted(key for key in stages if key[2] == "stage1")
+    print(f"  {len(firsts)} synchroniser first stages")
+    check(firsts, "synchroniser first stages found in the DEF")
+    for unit, bit, _ in firsts:
+        first = stages[(unit, bit, "stage1")]
+        second = stages.get((unit, bit, "q"))
+        if second is None:
+            check(False, f"{first} has no second stage {unit}.q{bit}")
+            continue
+        net = pin_nets.get((first, "Q"))
+        loads = [pin for pin in net_pins.get(net, []) if pin != (first, "Q")]
+        stray = [(inst, pin) for inst, pin in loads if inst != second or pin not in ("D", "SCD")]
+        for inst, pin in stray:
+            check(False, f"{first} Q also drives {inst} {pin}, outside D and SCD of {second}")
+        if (second, "D") not in loads:
+            check(False, f"{first} Q does not reach D of {second}")
+        elif not stray:
+            check(True, f"{first} Q drives {second} {' and '.join(sorted(pin for _, pin in loads))} only")
+
+
 def box(component, sizes):
     width, height = sizes[component["master"]]
     if component["orient"] in ("W", "E", "FW", "FE"):
@@ -97,7 +141,7 @@ def gap(a, b):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config")
     parser.add_argument("--netlist", help="synthesised netlist, for the starting utilisation")
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
@@ -108,7 +152,20 @@ def main():
         f"{flow_home}/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
         f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
         f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef"])
+    parser.add_argument("--only", choices=["synchronisers"], help="run one rule alone, on --def only")
     args = parser.parse_args()
+
+    if args.only == "synchronisers":
+        print(f"Reading {args.def_file}")
+        print("Synchronisers")
+        check_synchronisers(Path(args.def_file).read_text())
+        if failures:
+            print(f"Synchroniser check FAILED: {len(failures)} findings")
+            return 1
+        print("Synchroniser check passed")
+        return 0
+    if not args.config:
+        parser.error("--config is required")
 
     print(f"Reading {args.config}, {args.def_file} and {len(args.lef)} LEF files")
     settings = read_config(args.config)
@@ -235,6 +292,9 @@ def main():
     flops = [c["master"] for c in cells.values() if re.match(r"sg13g2_(s?)df", c["master"])]
     plain = [master for master in flops if not master.startswith("sg13g2_sdf")]
     check(flops and not plain, f"{len(flops)} flops, all scan flops ({len(plain)} plain)")
+
+    print("Synchronisers")
+    check_synchronisers(Path(args.def_file).read_text())
 
     if failures:
         print(f"Floorplan check FAILED: {len(failures)} findings")

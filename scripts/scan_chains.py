@@ -15,6 +15,7 @@ INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
 LOCKUP = re.compile(r"^sg13g2_dl\w+$")
 FLOP = re.compile(r"^sg13g2_s?df\w+$")
+SYNC_STAGE = re.compile(r"^(?P<unit>.+)\.(?P<stage>stage1|q)(?P<bit>\[\d+\])?(?:\$.*)?$")
 
 
 def fail(text):
@@ -47,6 +48,31 @@ def next_scan_inputs(net, instances, loads, end_pad):
             elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
                 todo.append((pins["X"] if "X" in pins else pins["Y"], inverted ^ bool(INVERTER.match(master))))
     return found
+
+
+def synchroniser_findings(instances, loads):
+    """Loads of each synchroniser's first stage other than the D and SCD pins of its own second stage."""
+    stages = {}
+    for name, (master, _) in instances.items():
+        found = SYNC_STAGE.match(name)
+        if found and FLOP.match(master):
+            stages[(found["unit"], found["bit"] or "", found["stage"])] = name
+    firsts = sorted(key for key in stages if key[2] == "stage1")
+    findings = []
+    for unit, bit, _ in firsts:
+        first = stages[(unit, bit, "stage1")]
+        second = stages.get((unit, bit, "q"))
+        if second is None:
+            findings.append(f"{first} has no second stage {unit}.q{bit}")
+            continue
+        net = instances[first][1].get("Q")
+        pins = loads.get(net, []) if net else []
+        for name, pin in pins:
+            if name != second or pin not in ("D", "SCD"):
+                findings.append(f"{first} Q also drives {name} {pin}, outside D and SCD of {second}")
+        if (second, "D") not in pins:
+            findings.append(f"{first} Q does not reach D of {second}")
+    return len(firsts), findings
 
 
 def main():
@@ -115,6 +141,13 @@ def main():
     spread = (max(lengths) - min(lengths)) / max(lengths)
     print(f"scan chains: {sum(lengths)} of {len(all_flops)} flops on the chains, lengths {lengths}, "
           f"spread {100 * spread:.2f}%")
+
+    # Check that each synchroniser's first stage feeds its own second stage alone
+    firsts, findings = synchroniser_findings(instances, loads)
+    print(f"scan chains: {firsts} synchroniser first stages, {len(findings)} findings on their loads")
+    for finding in findings:
+        print(f"scan chains: {finding}")
+
     with open(args.out, "w") as out:
         for chain, (flops, latches, inverted) in enumerate(chains):
             out.write(f"chain {chain} length {len(flops)} latches {latches} inverted {int(inverted)} "
@@ -124,6 +157,10 @@ def main():
         fail(f"{len(missing)} flops on no chain, such as {missing[:3]}")
     if spread > BALANCE:
         fail(f"chains differ by {100 * spread:.2f}%, more than {100 * BALANCE:g}%")
+    if not firsts:
+        fail("no synchroniser first stage found")
+    if findings:
+        fail(f"{len(findings)} synchroniser findings")
 
 
 if __name__ == "__main__":
