@@ -10,9 +10,11 @@ file delete -force $figures_file
 
 # Board of each case: loads in pF on the position link, edge time in ns on the inputs
 switch $board_case {
-  po_clk1_data10 { set po_clk_load 1.0;  set po_data_load 10.0; set input_edge_ns 3.5; set link po }
-  po_clk10_data1 { set po_clk_load 10.0; set po_data_load 1.0;  set input_edge_ns 3.5; set link po }
-  ph_edge3p5     { set po_clk_load 10.0; set po_data_load 10.0; set input_edge_ns 3.5; set link ph }
+  po_clk1_data10 { set po_clk_load 1.0;  set po_data_load 10.0; set input_edge_ns 3.0; set link po }
+  po_clk10_data1 { set po_clk_load 10.0; set po_data_load 1.0;  set input_edge_ns 3.0; set link po }
+  po_clk1_data7  { set po_clk_load 1.0;  set po_data_load 7.0;  set input_edge_ns 3.0; set link po }
+  po_clk7_data1  { set po_clk_load 7.0;  set po_data_load 1.0;  set input_edge_ns 3.0; set link po }
+  ph_edge3p0     { set po_clk_load 10.0; set po_data_load 10.0; set input_edge_ns 3.0; set link ph }
   default { error "Board: unknown case $board_case" }
 }
 

@@ -47,7 +47,7 @@ export POST_DETAIL_PLACE_TCL   = $(SPC_ROOT)/flow/check_placed.tcl
 # Clock tree. The sign-off constraints are read again behind the tree, from the path under SPC_SDC, since the
 # flow no longer holds SDC_FILE by then.
 export CTS_CLUSTER_SIZE       = 8
-export PRE_CTS_TCL            = $(SPC_ROOT)/flow/clock_root.tcl
+export PRE_CTS_TCL            = $(SPC_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SPC_ROOT)/flow/cts_repair.tcl
 export SPC_SDC                = $(SPC_ROOT)/constraints/func.sdc
@@ -61,5 +61,18 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL         = $(SPC_ROOT)/flow/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SPC_ROOT)/flow/antennas.tcl
 
-# Fill cells alone, because the decap cells break rule M1.b
+# Decap ahead of detailed routing, about ten times the capacitance that full load switches each cycle (see
+# flow/README.rst)
+export PRE_DETAIL_ROUTE_TCL = $(SPC_ROOT)/flow/decap.tcl
+export DECAP_TARGET_PF      = 1200
+
+# Routed ECO: the clock plan's flop spread and SRAM lead, with a little margin, the cell that delays clock
+# pins, and the slack to keep
+export ECO_FLOP_SPREAD   = 0.33
+export ECO_SRAM_LEAD     = 0.2
+export ECO_CLOCK_BUFFER  = sg13g2_buf_4
+export ECO_SETUP_MARGIN  = 0.05
+export ECO_HOLD_MARGIN   = 0.05
+
+# Fill cells alone after routing, because decap cells placed then break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
