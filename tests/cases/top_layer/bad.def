@@ -1,0 +1,80 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN top_layer_bad ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 400000 400000 ) ;
+TRACKS X 2000 DO 100 STEP 4000 LAYER TopMetal2 ;
+VIAS 2 ;
+    - via5_6_2200_440_1_2_840_840 + VIARULE viagen56 + CUTSIZE 420 420  + LAYERS Metal5 TopVia1 TopMetal1  + CUTSPACING 420 420  + ENCLOSURE 100 100 470 420  + ROWCOL 1 2  ;
+    - via6_7_2200_2200_1_1_1960_1960 + VIARULE viagen67 + CUTSIZE 900 900  + LAYERS TopMetal1 TopVia2 TopMetal2  + CUTSPACING 1060 1060  + ENCLOSURE 650 500 500 650  ;
+END VIAS
+NONDEFAULTRULES 1 ;
+    - CTS_NDR_0
+      + LAYER Metal2 WIDTH 200 SPACING 560
+      + LAYER TopMetal1 WIDTH 1640 SPACING 1640
+    ;
+END NONDEFAULTRULES
+COMPONENTS 5 ;
+    - u_pads.u_pad_s_clk sg13g2_IOPadIn + FIXED ( 100000 0 ) N ;
+    - u_core.sample_q$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 150000 150000 ) N ;
+    - u_core.hold_q$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 160000 150000 ) N ;
+    - clkbuf_0_clk sg13g2_buf_8 + PLACED ( 140000 140000 ) N ;
+    - u_pads.u_pad_s_irq sg13g2_IOPadOut4mA + FIXED ( 200000 0 ) N ;
+END COMPONENTS
+PINS 3 ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INPUT + USE POWER
+      + PORT
+        + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 )
+        + FIXED ( 50000 350000 ) N ;
+    - clk + NET clk + SPECIAL + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 )
+        + FIXED ( 100000 50000 ) N ;
+    - irq + NET irq + SPECIAL + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 )
+        + FIXED ( 200000 50000 ) N ;
+END PINS
+SPECIALNETS 3 ;
+    - VDD ( PIN VDD ) ( * VDD ) + USE POWER
+      + ROUTED TopMetal1 2200 + SHAPE STRIPE ( 120000 100000 ) ( 120000 300000 )
+      NEW TopMetal2 2200 + SHAPE STRIPE ( 100000 200000 ) ( 300000 200000 )
+      NEW TopMetal1 0 + SHAPE STRIPE ( 120000 200000 ) via6_7_2200_2200_1_1_1960_1960
+      NEW Metal5 0 + SHAPE STRIPE ( 120000 150000 ) via5_6_2200_440_1_2_840_840
+      NEW Metal5 2200 + SHAPE STRIPE ( 100000 150000 ) ( 300000 150000 ) ;
+    - clk ( PIN clk ) ( u_pads.u_pad_s_clk pad ) + USE CLOCK ;
+    - irq ( PIN irq ) ( u_pads.u_pad_s_irq pad )
+      + ROUTED TopMetal1 1640 ( 200000 50000 ) ( 200000 90000 ) + USE SIGNAL ;
+END SPECIALNETS
+NETS 6 ;
+    - clk_core ( u_pads.u_pad_s_clk p2c ) ( clkbuf_0_clk A ) + USE CLOCK + NONDEFAULTRULE CTS_NDR_0
+      + ROUTED Metal2 ( 100480 60000 ) ( * 140700 )
+      NEW Metal3 ( 100480 140700 ) ( 140640 * )
+      NEW Metal2 ( 100480 140700 ) Via2_YX
+      NEW Metal1 ( 140640 140700 ) Via1_XY
+      NEW Metal2 TAPER ( 140640 140700 ) Via2_YX ;
+    - clk_leaf ( clkbuf_0_clk X ) ( u_core.sample_q$_DFF_PP0_ CLK )
+      ( u_core.hold_q$_DFF_PP0_ CLK ) + USE CLOCK
+      + ROUTED Metal4 ( 142080 141120 ) ( * 190000 )
+      NEW Metal5 ( 142080 190000 ) ( 161760 * ) Via4_YX ( * 151260 )
+      NEW Metal3 ( 142080 141120 ) Via3_XY
+      NEW Metal4 ( 142080 190000 ) Via4_YX
+      NEW Metal2 ( 151200 151260 ) RECT ( -100 45 100 565 )
+      NEW Metal4 ( 161760 151260 ) Via3_XY ;
+    - u_core.sample_q ( u_core.sample_q$_DFF_PP0_ Q ) ( u_core.hold_q$_DFF_PP0_ D ) + USE SIGNAL
+      + ROUTED Metal2 ( 155520 151680 ) ( * 152520 )
+      NEW Metal2 ( 155520 152520 ) ( 162240 * )
+      NEW Metal1 ( 155520 151680 ) Via1_YY
+      NEW Metal1 ( 162240 152520 ) Via1_XY ;
+    - u_core.far_a ( u_core.hold_q$_DFF_PP0_ Q ) ( u_core.sample_q$_DFF_PP0_ SCD ) + USE SIGNAL
+      + ROUTED Metal2 ( 162240 151680 ) ( * 160020 )
+      NEW TopMetal1 ( 162240 160020 ) ( 155520 * )
+      NEW Metal1 ( 162240 151680 ) Via1_YY ;
+    - u_core.far_b ( u_core.hold_q$_DFF_PP0_ Q_N ) ( u_pads.u_pad_s_irq c2p ) + USE SIGNAL
+      + ROUTED Metal5 ( 163200 165000 ) ( 200000 * )
+      NEW Metal5 ( 200000 165000 ) TopVia1EWNS ;
+    - u_core.far_c ( clkbuf_0_clk A ) ( u_core.sample_q$_DFF_PP0_ SCE ) + USE SIGNAL
+      + ROUTED Metal5 ( 120000 160000 ) via5_6_2200_440_1_2_840_840 ;
+END NETS
+END DESIGN
