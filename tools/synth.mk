@@ -11,7 +11,9 @@ SYNTH_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SYNTH_ENV = SYNTH_TOP=spc_chip SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
             SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SCAN_MARGIN=$(SYNTH_SCAN_MARGIN) PLATFORM_DIR=$(SYNTH_PLATFORM_DIR)
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/synth.mk
+STAMP_synth = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/synth.mk
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_ENV) SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_LANES=$(SYNTH_LANES) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
