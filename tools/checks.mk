@@ -10,8 +10,8 @@ CHECK_SYNTH     = $(CHECKS_DIR)/stage/synth.v
 CHECK_NETLIST   = $(CHECKS_DIR)/stage/spc_chip_sim.v
 CHECK_ENV       = SPC_ROOT=$(SPC_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_LAYOUT    = $(LAYOUT_TOOL) -threads $(CHECK_THREADS) -exit
-BOARD_CASES     = po_clk1_data10 po_clk10_data1 ph_edge3p5
-CHECK_TARGETS   = check-reset4 check-clock check-power check-board check-scan check-targets
+BOARD_CASES     = po_clk1_data10 po_clk10_data1 po_clk1_data7 po_clk7_data1 ph_edge3p0
+CHECK_TARGETS   = check-reset4 check-clock check-power check-board check-scan check-top-layer check-targets
 
 .PHONY: checks $(CHECK_TARGETS) check-stage
 
@@ -108,6 +108,12 @@ check-scan: $(CHECK_ODB) flow/sim_netlist.tcl scripts/scan_chains.py tests/scan/
 	  || { tail -5 $(CHECKS_DIR)/scan/netlist.log; exit 1; }
 	python3 scripts/scan_chains.py $(CHECKS_DIR)/scan/spc_chip_scan.v --out $(CHECKS_DIR)/scan/chains.txt
 	bash tools/scan_shift.sh $(CHECKS_DIR)/scan/spc_chip_scan.v $(CHECKS_DIR)/scan/chains.txt $(CHECKS_DIR)/scan
+
+# No signal or clock wire or via above Metal5 in the stage's routing. Sign-off's own item counts the bond
+# pads' TopMetal2 ports as routing, so this check stands in for it.
+check-top-layer: $(CHECKS_DIR)/stage/stage.def scripts/check_top_layer.py
+	python3 scripts/check_top_layer.py $(CHECKS_DIR)/stage/stage.def --top-layer Metal5 \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # Targets from the layout and the figures above
 check-targets: $(CHECKS_DIR)/stage/stage.def

@@ -1,0 +1,21 @@
+# Pad list with board timing, from the routed layout
+
+PADS_DIR     ?= build/pads
+PADS_THREADS ?= 2
+PADS_MODES    = func shift
+PADS_CORNERS  = slow typ fast
+PADS_EDGES    = 3.0 0.12
+
+.PHONY: pads
+
+# Time every signal port in each mode, corner and board edge, then write the generated page
+pads:
+	@mkdir -p $(PADS_DIR)/ports; rm -f $(PADS_DIR)/ports/*; status=0; \
+	for mode in $(PADS_MODES); do for corner in $(PADS_CORNERS); do for edge in $(PADS_EDGES); do \
+	  run=$(PADS_DIR)/ports/ports_$${mode}_$${corner}_$$edge; \
+	  $(CHECK_ENV) PORT_MODE=$$mode PORT_CORNER=$$corner PORT_EDGE=$$edge PORT_ODB=$(RESULTS)/6_final.odb \
+	    PORT_SPEF=$(RESULTS)/6_final.spef PORT_TABLE=$$run.txt \
+	    $(LAYOUT_TOOL) -threads $(PADS_THREADS) -exit flow/port_timing.tcl > $$run.log 2>&1 || status=1; \
+	  grep -E "^Ports: (wrote|cannot)|Error" $$run.log; \
+	done; done; done; [ $$status -eq 0 ]
+	python3 scripts/pad_list.py --def $(patsubst $(SPC_ROOT)/%,%,$(RESULTS))/6_final.def --timing $(PADS_DIR)/ports --out doc/pads.rst
