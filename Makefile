@@ -3,6 +3,7 @@
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/spc.toml
+SIGNOFF_FLAGS ?=
 
 .PHONY: all test ci unit model bench function early signoff clean
 
@@ -37,9 +38,15 @@ early: place
 test ci:
 	bash tests/ci.sh
 
-# Whole sign-off from a clean checkout
+# Whole sign-off from a clean checkout. SIGNOFF_FLAGS takes --record for the run whose figures are kept, or
+# --release for the release bars.
+# The timing at the sharp end of the board's edge range runs first, and its verdict counts too.
 signoff: place
-	$(SIGNOFF) run $(CONFIG)
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --only slack,electrical,clocks -D input_edge_ns=0.12 --out build/signoff/sharp_edges \
+	  || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/tb build/eq

@@ -11,6 +11,21 @@ else
 RTL_FILES ?= $(wildcard rtl/*.sv)
 endif
 
+# Content stamps. A stage is redone when the content of its committed inputs changes, never for their dates
+# alone, so that a fresh checkout over a kept build folder redoes nothing. A stamp holds the checksums of the
+# inputs listed in STAMP_<name> and is rewritten only when one of them changes.
+STAMP_DIR := $(FLOW_BUILD)/stamps
+stamp = $(STAMP_DIR)/$(1).sum
+
+%.sum: FORCE
+	$(if $(STAMP_$(notdir $*)),,$(error no inputs listed for the stamp $@))
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(STAMP_$(notdir $*))) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $(notdir $*) changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/equivalence.mk
@@ -36,7 +51,9 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # The scan swap replaces the flops, which drops the exceptions that name them from the SDC the floorplan step
 # writes. Placement reads the committed constraints again instead.
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+STAMP_floorplan = $(FLOORPLAN_SCRIPTS) tools/layout.mk
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(call stamp,floorplan)
 	$(ORFS) do-floorplan
 	cp constraints/func.sdc $(RESULTS)/2_floorplan.sdc
 
@@ -45,11 +62,15 @@ place: $(FLOW_BUILD)/place.png
 REPORT_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_RESULTS=$(RESULTS) FLOW_REPORTS=$(REPORTS) SPC_ROOT=$(SPC_ROOT) \
              PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TRUNK_BUFFER=sg13g2_buf_16 TRUNK_STEP=400
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_chains.tcl flow/repair_place.tcl flow/check_placed.tcl
+STAMP_place = flow/scan_chains.tcl flow/repair_place.tcl flow/check_placed.tcl
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call stamp,place)
 	$(ORFS) do-place
 
-$(FLOW_BUILD)/place.def: $(RESULTS)/3_place.odb flow/place_report.tcl flow/trunk_estimate.tcl constraints/func.sdc \
-                         constraints/shift.sdc scripts/check_floorplan.py
+STAMP_place_report = flow/place_report.tcl flow/trunk_estimate.tcl constraints/func.sdc constraints/shift.sdc \
+                     scripts/check_floorplan.py
+
+$(FLOW_BUILD)/place.def: $(RESULTS)/3_place.odb $(call stamp,place_report)
 	for mode in func shift; do \
 	  FLOW_MODE=$$mode $(REPORT_ENV) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit $(SPC_ROOT)/flow/place_report.tcl \
 	    > $(FLOW_BUILD)/place_report_$$mode.log 2>&1 || { tail -40 $(FLOW_BUILD)/place_report_$$mode.log; exit 1; }; \
@@ -57,7 +78,9 @@ $(FLOW_BUILD)/place.def: $(RESULTS)/3_place.odb flow/place_report.tcl flow/trunk
 	done
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def --config flow/config.mk --netlist $(SYNTH_NETLIST)
 
-$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.def flow/picture.tcl
+STAMP_picture = flow/picture.tcl
+
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.def $(call stamp,picture)
 	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD)/place.def FLOW_PICTURE=$@ $(REPORT_ENV) \
 	  openroad -no_splash -exit $(SPC_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/picture.log; exit 1)
@@ -69,25 +92,41 @@ global-route: $(FLOW_BUILD)/place.def flow/global_route.tcl
 	grep -E "GRT-0018|Total  |^Setup" $(FLOW_BUILD)/global_route.log
 
 # Clock tree, with timing repaired behind it
-.PHONY: cts grt route fill final gds
+.PHONY: cts grt route eco fill final gds
 
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_root.tcl flow/cts_repair.tcl tools/layout.mk
+STAMP_cts = flow/pre_cts.tcl flow/clock_root.tcl flow/po_launch.tcl flow/cts_repair.tcl tools/layout.mk
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,cts)
 	$(ORFS) do-cts
 
 # Global route, judged by its overflow and slack before detailed routing
 grt: $(RESULTS)/5_1_grt.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route_layers.tcl flow/antennas.tcl
+STAMP_grt = flow/route_layers.tcl flow/antennas.tcl
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,grt)
 	$(ORFS) do-5_1_grt
 	grep -E "GRT-0018|Total  |Final congestion" $(FLOW_BUILD)/logs/ihp-sg13g2/spc/base/5_1_grt.log | tail -4
 
 # Detailed route, then fill cells
-route: $(RESULTS)/5_2_route.odb
+route: $(RESULTS)/5_2_drt.odb
 
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+STAMP_route = flow/decap.tcl
+
+$(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb $(call stamp,route)
 	$(ORFS) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+
+# Routed ECO: SRAM clock delays, then setup and hold repair on extracted parasitics
+eco: $(RESULTS)/5_2_route.odb
+
+STAMP_eco = flow/eco.tcl
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_drt.odb $(call stamp,eco)
+	$(ORFS) run RUN_SCRIPT=$(SPC_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco > /dev/null
+	grep -E "^ECO|^worst slack" $(FLOW_BUILD)/logs/ihp-sg13g2/spc/base/5_2_eco.log
 
 fill: $(RESULTS)/5_route.odb
 
@@ -111,7 +150,9 @@ CHIP_GDS    = $(FLOW_BUILD)/spc_chip.gds
 
 gds: $(CHIP_GDS) $(FLOW_BUILD)/route.png
 
-$(CHIP_GDS): $(RESULTS)/6_final.gds flow/fill.py
+STAMP_chip_gds = flow/fill.py
+
+$(CHIP_GDS): $(RESULTS)/6_final.gds $(call stamp,chip_gds)
 	die=$$(sed -nE 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \).*/\1 \2/p' $(RESULTS)/6_final.def); \
 	set -- $$die; \
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(RESULTS)/6_final.gds \
@@ -137,10 +178,14 @@ density: $(CHIP_GDS)
 	  || { tail -20 $(FLOW_BUILD)/density.log; exit 1; }
 	grep -E "Density %" $(FLOW_BUILD)/density.log
 
-$(FLOW_BUILD)/route.png: $(RESULTS)/6_final.gds flow/picture.tcl
+$(FLOW_BUILD)/route.png: $(RESULTS)/6_final.gds $(call stamp,picture)
 	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(RESULTS)/6_final.def FLOW_PICTURE=$@ $(REPORT_ENV) \
 	  openroad -no_splash -exit $(SPC_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/route_picture.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/route_picture.log; exit 1)
 
 # Sign-off reads the chip GDS, so the top-level target builds it first
 signoff: gds
+
+# Hand-off views of the routed chip
+include tools/views.mk
+include tools/pads.mk

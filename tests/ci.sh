@@ -35,6 +35,11 @@ verdict() {
 step models make --no-print-directory model
 step unit-benches make --no-print-directory unit
 
+# The project's own checks, each on its good and bad inputs
+step top-layer-check bash tests/top_layer/run.sh
+step scan-order-check bash tests/scan_order/run.sh
+step pad-list-check bash tests/pads/run.sh
+
 # Bench, mutants and coverage of the RTL
 step function verdict build/ci_function.log signoff run signoff/spc.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/function
@@ -45,14 +50,9 @@ step place make --no-print-directory place
 # Equivalence of the synthesised netlist with the RTL
 step equivalence-synth make --no-print-directory equivalence-synth
 
-# Equivalence of the placed netlist, a listed miss (equivalence_place in signoff/pending): the lockup latches of the
-# stitched chains have no partner in the RTL. It runs and reports, and does not stop the landing.
-echo "=== equivalence-place (listed miss)"
-if make --no-print-directory equivalence-place; then
-  echo "=== equivalence-place passed: remove its row from signoff/pending"
-else
-  echo "=== equivalence-place FAILED, as listed in signoff/pending"
-fi
+# Equivalence of the placed netlist, the last of this flow, with scan_en and test_mode held low, and of a copy
+# with one gate changed, which the proof has to catch
+step equivalence-place bash tests/equivalence/run.sh
 
 # Constraints on the placed design at both ends of the board edge range
 step early verdict build/ci_early.log signoff run signoff/spc.toml --early build/flow/place.def \
