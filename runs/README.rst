@@ -20,4 +20,7 @@ make gds, two lanes   chip GDS, own fill     -5.33   -25.86  +0.071  0 (219)   0
 make density          density deck, FAIL     n/a     n/a     n/a     n/a       2       n/a         ``03-fill-and-timing.rst``
 make gds, two lanes   sign-off timing, FAIL  -5.408  -32.49  +0.043  0 (219)   n/a     1,226,080   ``03-fill-and-timing.rst``
 make signoff, frozen  sign-off, FAIL         -0.064  -0.064  +0.038  0         244923  1,224,756   ``04-final-signoff.rst``
+make final, frozen    sign-off timing, PASS  0.000   0.000   +0.034  0 (367)   n/a     1,215,557   ``06-timing-clock-scan.rst``
+link hook, attempts   routed, own check      n/a     n/a     n/a     0         0       n/a         ``05-position-link.rst``
+make signoff, fill    sign-off, FAIL         0.000   0.000   +0.034  0 (367)   0       1,215,557   ``07-whole-signoff.rst``
 ====================  =====================  ======  ======  ======  ========  ======  ==========  ==========================
