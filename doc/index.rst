@@ -12,3 +12,5 @@ DARNING-SPC
    design_review
    verification
    integration
+   pads
+   datasheet
