@@ -23,4 +23,6 @@ make signoff, frozen  sign-off, FAIL         -0.064  -0.064  +0.038  0         2
 make final, frozen    sign-off timing, PASS  0.000   0.000   +0.034  0 (367)   n/a     1,215,557   ``06-timing-clock-scan.rst``
 link hook, attempts   routed, own check      n/a     n/a     n/a     0         0       n/a         ``05-position-link.rst``
 make signoff, fill    sign-off, FAIL         0.000   0.000   +0.034  0 (367)   0       1,215,557   ``07-whole-signoff.rst``
+release 1.0, a379e40  sign-off, OPEN         0.000   0.000   +0.034  0 (367)   0       1,215,557   ``08-release.rst``
+release 1.0, bars     sign-off, FAIL         0.000   0.000   +0.034  0 (367)   0       1,215,557   ``08-release.rst``
 ====================  =====================  ======  ======  ======  ========  ======  ==========  ==========================
