@@ -10,8 +10,10 @@ CHECK_SYNTH     = $(CHECKS_DIR)/stage/synth.v
 CHECK_NETLIST   = $(CHECKS_DIR)/stage/spc_chip_sim.v
 CHECK_ENV       = SPC_ROOT=$(SPC_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_LAYOUT    = $(LAYOUT_TOOL) -threads $(CHECK_THREADS) -exit
-BOARD_CASES     = po_clk1_data10 po_clk10_data1 po_clk1_data7 po_clk7_data1 ph_edge3p0
-CHECK_TARGETS   = check-reset4 check-clock check-power check-board check-scan check-top-layer check-targets
+BOARD_CASES    ?= po_clk1_data10 po_clk10_data1 po_clk1_data7 po_clk7_data1 ph_edge3p0
+BOARD_CORNERS   = slow typ fast
+BOARD_RESET    ?= 2
+CHECK_TARGETS  ?= check-reset4 check-clock check-power check-board check-scan check-top-layer check-targets
 
 .PHONY: checks $(CHECK_TARGETS) check-stage
 
@@ -99,6 +101,18 @@ check-board: $(CHECK_ODB) flow/board_timing.tcl flow/stage_parasitics.tcl
 	    $(CHECK_LAYOUT) flow/board_timing.tcl > $(CHECKS_DIR)/board_$${board}_$$corner.log 2>&1 || status=1; \
 	  grep -E "^Board: (setup|hold|.*pad rise|.*FAILED|.*passed)|Error" $(CHECKS_DIR)/board_$${board}_$$corner.log; \
 	done; done; exit $$status
+
+# PO_DELAY settings over the board loads at every corner, then the table of settings over all three
+check-board-settings: $(CHECK_ODB) flow/board_settings.tcl flow/stage_parasitics.tcl scripts/board_settings.py
+	@mkdir -p $(CHECKS_DIR); status=0; for corner in $(BOARD_CORNERS); do \
+	  $(CHECK_ENV) BOARD_CORNER=$$corner BOARD_ODB=$(CHECK_ODB) BOARD_SPEF=$(CHECK_SPEF) \
+	    BOARD_FIGURES=$(CHECKS_DIR)/board_settings_$$corner.txt \
+	    $(CHECK_LAYOUT) flow/board_settings.tcl > $(CHECKS_DIR)/board_settings_$$corner.log 2>&1 || status=1; \
+	  grep -E "^Board settings: (setting|wrote)|Error" $(CHECKS_DIR)/board_settings_$$corner.log; \
+	done; \
+	python3 scripts/board_settings.py --figures '$(CHECKS_DIR)/board_settings_{corner}.txt' \
+	  --corners $(BOARD_CORNERS) --reset $(BOARD_RESET) --out $(CHECKS_DIR)/board_settings.txt || status=1; \
+	exit $$status
 
 # Scan shift through every chain of the stage's netlist
 check-scan: $(CHECK_ODB) flow/sim_netlist.tcl scripts/scan_chains.py tests/scan/scan_tb.sv tools/scan_shift.sh

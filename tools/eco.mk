@@ -1,0 +1,35 @@
+# Equivalence checking of the release 1.1 ECO with eqcheck
+
+# Release 1.1: the ECO netlist against the patched RTL's synthesised netlist, netlist to netlist, with scan_en
+# and test_mode low. Both sides drive the scan_out pads low, as the RTL does, so the chain ends are left out.
+EQ_ECO_DIR     = $(ECO_DIR)/eq
+EQ_ECO_BUDGET ?= 1200
+EQ_ECO_NETLIST = $(EQ_ECO_DIR)/netlist/spc_chip_func.v
+
+.PHONY: equivalence-eco1
+
+equivalence-eco1: $(EQ_ECO_DIR)/proof/passed
+
+$(EQ_ECO_NETLIST): $(ECO_RESULTS)/6_final.odb flow/eco1_netlist.tcl
+	mkdir -p $(dir $@)
+	FLOW_ODB=$(ECO_RESULTS)/6_final.odb FLOW_NETLIST_FUNC=$(abspath $@) \
+	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit flow/eco1_netlist.tcl > $(dir $@)netlist.log 2>&1 \
+	  || { tail -20 $(dir $@)netlist.log; exit 1; }
+	@grep "^Netlist:" $(dir $@)netlist.log
+
+# The synthesised netlist is the reference. Its box models of the pads and memories come from gatesyn's
+# reference of the patched RTL.
+EQ_ECO_REFERENCE = $(EQ_ECO_DIR)/reference/spc_chip.v
+
+$(EQ_ECO_REFERENCE): $(ECO_NETLIST) tools/eco.mk
+	mkdir -p $(dir $@) $(EQ_ECO_DIR)/rtl
+	$(EQ_REF_CMD) --findings $(EQ_ECO_DIR)/rtl/findings.txt -o $(EQ_ECO_DIR)/rtl/spc_chip.v \
+	  $$(python3 -c 'import json,sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(ECO_SRC)) \
+	  > $(EQ_ECO_DIR)/rtl/reference.log 2>&1 || { tail -20 $(EQ_ECO_DIR)/rtl/reference.log; exit 1; }
+	cp $(EQ_ECO_DIR)/rtl/spc_chip.v.boxes $@.boxes
+	cp $(ECO_NETLIST) $@
+
+$(EQ_ECO_DIR)/proof/passed: $(EQ_ECO_REFERENCE) $(EQ_ECO_NETLIST) $(EQ_SCRIPT) tools/eco.mk
+	$(EQ_RUN) $(foreach hold,$(EQ_HOLD_PLACE),--hold $(hold)) --budget $(EQ_ECO_BUDGET) --name eco1 \
+	  --reference $(EQ_ECO_REFERENCE) --netlist $(EQ_ECO_NETLIST) --stages $(ECO_SYNTH)/stages \
+	  --work $(EQ_ECO_DIR)/proof --passed $@
