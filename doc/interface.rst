@@ -78,7 +78,20 @@ Position link
 po_clk is clk divided by three: high for one clk period and low for two. po_data and po_frame change together with
 the rising edge of po_clk and are held for the whole po_clk period, so a receiver samples them on the falling edge of
 po_clk or later. At the pins, every data and frame edge lies within 1.5 ns of the rising edge of po_clk, with loads
-of up to 10 pF on each pin. po_clk runs whenever the chip is out of reset.
+of up to 10 pF on each pin when the loads lie within 6 pF of each other. po_clk runs whenever the chip is out of
+reset.
+
+For boards whose loads differ by more, you move po_clk against the data with PO_DELAY. po_clk leaves the core
+through a line of eight taps, seven delay cells long, and a multiplexer, and each data and frame pin through a fixed
+delay equal to that of tap 2. SETTING 2 is the reset value. Each step up moves po_clk later against the data by one
+delay cell (about 0.27 ns at the slow corner, 0.18 ns typical and 0.13 ns fast), and each step down moves it
+earlier by the same. The table under "Board loads and PO_DELAY" in the datasheet gives the setting for your loads.
+
+The multiplexer's select loads from PO_DELAY only at the clk edge one period after po_clk falls, when every tap of
+the line is low, so a write never cuts or stretches a po_clk pulse and frames go on unchanged. Counted from the clk
+edge at which PO_DELAY takes the write, the select follows within three clk periods, and the first rising edge of
+po_clk with the new delay leaves the pin within four. A write whose register edge is itself a select load edge is
+taken at the next one, three periods later.
 
 Each solution is sent as one frame of seven 32-bit words, most significant byte first, one byte per po_clk cycle.
 po_frame is high for the 28 bytes of the frame and low between frames, and po_data is zero outside frames.
@@ -172,9 +185,11 @@ Address  Name          Type   Content
 ...      ...           ...    ...
 0x15     POSE5         R      Word 5 of the last solution sent
 0x16     POSE_STATUS   R      Status word of the last solution sent
+0x17     PO_DELAY      RW     [2:0] SETTING, delay of po_clk against the data (0 to 7); reset 2
 =======  ============  =====  ===================================================================
 
-All counters and sticky bits are cleared by rst_n. FRAMES, FRAME_ERRORS and OVERRUNS are cleared by RX_RST too,
+All counters and sticky bits are cleared by rst_n. PO_DELAY is set to 2 by rst_n only, and keeps its value through
+PO_RST and the other soft resets. FRAMES, FRAME_ERRORS and OVERRUNS are cleared by RX_RST too,
 and SOLUTIONS by SOLVER_RST. A write of 1 to an EVENTS bit clears it. If an event occurs in the same clk cycle as the
 write that clears it, the bit stays set.
 
@@ -206,7 +221,8 @@ rst_n              Everything; the SPI logic is held in reset while rst_n is low
 CTRL.RX_RST        Receiver on both clocks, its FIFO, lengths and counters              held by you
 CTRL.SOLVER_RST    Sequencer, lanes, reciprocal, map unit, solution registers,          held by you
                    modelled lengths, prediction history and the held frame
-CTRL.PO_RST        Position link; a frame being sent is cut off                         held by you
+CTRL.PO_RST        Position link; a frame being sent is cut off. PO_DELAY and the       held by you
+                   delay select keep their values
 spi_cs_n high      SPI bit counter and shift register only                              half a period
 =================  ==================================================================  ================
 
