@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import board_settings
+
 CORNERS = {
     "slow": ("sg13g2_io_slow_1p08V_3p0V_125C", "sg13g2_stdcell_slow_1p08V_125C"),
     "typ": ("sg13g2_io_typ_1p2V_3p3V_25C", "sg13g2_stdcell_typ_1p20V_25C"),
@@ -269,6 +271,115 @@ def budget(pad, flop, load_pf, constraints, clock_slew, wire_pf, branch_ns, cloc
     return {"setup": setup, "hold": hold, "rows": rows, "launch": launch}
 
 
+class Line:
+    """PO_DELAY's tapped line on po_clk and the fixed delay on each data pin, at one corner."""
+
+    TAPS = 8
+
+    def __init__(self, cell_library, io_library, flop, options):
+        self.flop = flop
+        self.options = options
+        self.cell = Arc(cell_library, options.delay_cell, "X", "A")
+        self.tap_mux = {pin: Arc(cell_library, options.tap_mux, "X", pin) for pin in ("A0", "A1", "A2", "A3")}
+        self.out_mux = {pin: Arc(cell_library, options.out_mux, "X", pin) for pin in ("A0", "A1")}
+        self.drive = Arc(cell_library, options.drive, "X", "A")
+        self.pad = Arc(io_library, options.pad, "pad", "c2p")
+        self.cell_in = pin_capacitance(cell_library, options.delay_cell, "A")
+        self.tap_mux_in = {pin: pin_capacitance(cell_library, options.tap_mux, pin) for pin in self.tap_mux}
+        self.out_mux_in = {pin: pin_capacitance(cell_library, options.out_mux, pin) for pin in self.out_mux}
+        self.drive_in = pin_capacitance(cell_library, options.drive, "A")
+        self.pad_in = pin_capacitance(io_library, options.pad, "c2p")
+        self.table_low = min(self.pad.delay["rise"].load_axis[0], self.pad.delay["fall"].load_axis[0])
+
+    def clock_stages(self, setting, edge):
+        """Cells from the po_clk register to the pad input, each with the load it drives."""
+        wire = self.options.tap_wire_pf
+        half = setting // (self.TAPS // 2)
+        mux_pin = f"A{setting % (self.TAPS // 2)}"
+        stages = [(self.flop, self.cell_in[edge] + self.tap_mux_in["A0"][edge] + wire)]
+        for tap in range(1, setting + 1):
+            following = self.cell_in[edge] if tap < self.TAPS - 1 else 0.0
+            stages.append((self.cell, following + self.tap_mux_in[f"A{tap % (self.TAPS // 2)}"][edge] + wire))
+        stages.append((self.tap_mux[mux_pin], self.out_mux_in[f"A{half}"][edge] + wire))
+        stages.append((self.out_mux[f"A{half}"], self.drive_in[edge] + wire))
+        stages.append((self.drive, self.pad_in[edge] + self.options.wire_pf))
+        return stages
+
+    def data_stages(self, edge):
+        wire = self.options.tap_wire_pf
+        cells = self.options.data_cells
+        mux_pin = f"A{cells}"
+        stages = [(self.flop, (self.cell_in[edge] if cells else self.tap_mux_in[mux_pin][edge]) + wire)]
+        for number in range(1, cells + 1):
+            stages.append((self.cell, (self.cell_in[edge] if number < cells else self.tap_mux_in[mux_pin][edge]) + wire))
+        stages.append((self.tap_mux[mux_pin], self.out_mux_in["A0"][edge] + wire))
+        stages.append((self.out_mux["A0"], self.drive_in[edge] + wire))
+        stages.append((self.drive, self.pad_in[edge] + self.options.wire_pf))
+        return stages
+
+    def core(self, stages, edge):
+        """Delay from the register clock to the pad input and the transition there."""
+        slew = self.options.clock_slew
+        total = 0.0
+        for arc, load in stages:
+            total += arc.delay[edge](slew, load)
+            slew = arc.transition[edge](slew, load)
+        return total, slew
+
+    def arrivals(self, settings, loads):
+        """Nominal arrival at the pin of rising po_clk for each setting, and of each data edge, by load."""
+        clock = {}
+        for setting in settings:
+            delay, slew = self.core(self.clock_stages(setting, "rise"), "rise")
+            for load in loads:
+                clock[setting, load] = delay + self.pad.delay["rise"](slew, load)
+        data = {}
+        for edge in EDGES:
+            delay, slew = self.core(self.data_stages(edge), edge)
+            for load in loads:
+                data[edge, load] = delay + self.pad.delay[edge](slew, load)
+        return clock, data
+
+    def pad_inputs(self, settings):
+        clock = {setting: self.core(self.clock_stages(setting, "rise"), "rise")[0] for setting in settings}
+        data = {edge: self.core(self.data_stages(edge), edge)[0] for edge in EDGES}
+        return clock, data
+
+
+def setting_slacks(line, constraints, settings, loads, branch_ns):
+    """Setup and hold slack of a data pin against po_clk for each setting and pair of loads, by data edge, with
+    the late derate on one path and the early on the other."""
+    early, late = constraints["early"], constraints["late"]
+    after = -constraints["max_output"]
+    before = constraints["min_output"]
+    clock, data = line.arrivals(settings, loads)
+    figures = {}
+    for setting in settings:
+        for clock_load in loads:
+            clock_arrival = branch_ns + clock[setting, clock_load]
+            for data_load in loads:
+                entry = {}
+                for edge in EDGES:
+                    data_arrival = branch_ns + data[edge, data_load]
+                    entry[f"setup_{edge}"] = (after - constraints["setup_uncertainty"]
+                                              - (late * data_arrival - early * clock_arrival))
+                    entry[f"hold_{edge}"] = (before - constraints["hold_uncertainty"]
+                                             + (early * data_arrival - late * clock_arrival))
+                figures[setting, clock_load, data_load] = entry
+    return figures
+
+
+def write_figures(path, corner, figures, settings, loads, source):
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write(f"corner {corner}\nsource {source}\nparasitics none\ncase_analysis on\n")
+        handle.write(f"settings {' '.join(str(setting) for setting in settings)}\n")
+        handle.write(f"loads {' '.join(format(load, 'g') for load in loads)}\n")
+        for (setting, clock_load, data_load), entry in sorted(figures.items()):
+            handle.write(f"figure {setting} {clock_load:g} {data_load:g} "
+                         + " ".join(f"{entry[key]:.6f}" for key in board_settings.FIGURES) + "\n")
+        handle.write(f"end {len(figures)}\n")
+
+
 def tolerated_difference(evaluate, low, high, step=0.05):
     """Largest difference of load between po_clk and the data pins at which one launch arrangement closes both."""
     best = None
@@ -295,11 +406,27 @@ def main():
                                                               "func.sdc"))
     parser.add_argument("--flop", default="sg13g2_sdfrbpq_2", help="launch register cell")
     parser.add_argument("--clock-slew", type=float, default=0.06, help="transition at the registers' clock pins, ns")
-    parser.add_argument("--wire-pf", type=float, default=0.01, help="wire from register to pad input, pF")
+    parser.add_argument("--wire-pf", type=float, default=0.01, help="wire into each pad input, pF")
     parser.add_argument("--branch-ns", type=float, default=0.0,
                         help="clock delay after the last common buffer, on each register, ns")
     parser.add_argument("--loads", type=float, nargs=2, default=[1.0, 10.0], metavar=("LOW", "HIGH"))
     parser.add_argument("--out", required=True, help="file for the table")
+    parser.add_argument("--pad", default="sg13g2_IOPadOut30mA", help="position link pad, for the PO_DELAY table")
+    parser.add_argument("--delay-cell", default="sg13g2_dlygate4sd1_1", help="cell of the po_clk line and data paths")
+    parser.add_argument("--tap-mux", default="sg13g2_mux4_1", help="multiplexer of four taps, also on each data path")
+    parser.add_argument("--out-mux", default="sg13g2_mux2_1", help="multiplexer of the two halves")
+    parser.add_argument("--drive", default="sg13g2_buf_8", help="buffer that drives each pad, on po_clk and the data")
+    parser.add_argument("--data-cells", type=int, choices=range(4), default=2,
+                        help="delay cells on each data path, ahead of the multiplexer input of that number")
+    parser.add_argument("--tap-wire-pf", type=float, default=0.005,
+                        help="wire on each node of the line and the data paths, pF")
+    parser.add_argument("--settings", type=board_settings.setting_list, default=list(range(8)),
+                        help="PO_DELAY settings offered, LOW..HIGH, default 0..7")
+    parser.add_argument("--reset", type=int, default=2, help="PO_DELAY reset value")
+    parser.add_argument("--load-step", type=float, default=1.0, help="step of the board load grid, pF")
+    parser.add_argument("--matched-pf", type=float, default=6.0,
+                        help="load difference to po_clk within which the reset setting must pass, pF")
+    parser.add_argument("--figures", help="folder for the model's figures in the board check's format")
     options = parser.parse_args()
 
     constraints = read_constraints(options.constraints)
@@ -320,6 +447,7 @@ def main():
         f"{options.wire_pf:.3f} pF of wire to the pad, {options.branch_ns:.3f} ns of unshared clock branch")
 
     results = {}
+    lines_by_corner = {}
     for corner, (io_name, cell_name) in CORNERS.items():
         io_path = os.path.join(options.pdk_root, "ihp-sg13g2", "libs.ref", "sg13g2_io", "lib", io_name + ".lib")
         cell_path = os.path.join(options.pdk_root, "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lib",
@@ -329,6 +457,7 @@ def main():
         cell_library = parse_liberty(cell_path)
         flop = Arc(cell_library, options.flop, "Q", "CLK")
         clock_slew = options.clock_slew
+        lines_by_corner[corner] = Line(cell_library, io_library, flop, options)
         for pad_name in PADS:
             pad = Arc(io_library, pad_name, "pad", "c2p")
             load_pf = pin_capacitance(io_library, pad_name, "c2p")
@@ -405,9 +534,65 @@ def main():
                 + ("so a launch offset between {:.3f} and {:.3f} ns closes both cases.".format(
                     -result["hold"], result["setup"]) if closes else
                    "so no launch arrangement closes both cases."))
+
+    failures = delay_settings(options, constraints, lines_by_corner, say)
     with open(options.out, "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"Wrote {options.out}")
+    if failures:
+        sys.exit(f"Budget: FAILED, {len(failures)} failures of PO_DELAY with settings "
+                 f"{min(options.settings)}..{max(options.settings)}, first: {failures[0]}")
+
+
+def delay_settings(options, constraints, lines_by_corner, say):
+    """PO_DELAY: offset of po_clk per setting, and the settings that close each board."""
+    settings = options.settings
+    every = list(range(Line.TAPS))
+    loads = board_settings.load_list(options.loads[0], options.loads[1], options.load_step)
+    say()
+    say(f"PO_DELAY with {options.pad}: po_clk through {options.delay_cell} taps, {options.tap_mux} and "
+        f"{options.out_mux}, data through {options.data_cells} {options.delay_cell}, {options.tap_mux} "
+        f"(A{options.data_cells}) and {options.out_mux} (A0), each into {options.drive}; "
+        f"{options.tap_wire_pf:.3f} pF of wire on each inner node, {options.wire_pf:.3f} pF "
+        f"into each pad")
+
+    # Offset of po_clk against the data at the pad inputs
+    say()
+    say("Rising po_clk after rising and falling data at the pad inputs, nominal, ns (equal pin loads add the same "
+        "pad delay to both)")
+    say(f"{'setting':>7}" + "".join(f"{corner + ' ' + edge:>12}" for corner in lines_by_corner for edge in EDGES))
+    offsets = {}
+    for corner, line in lines_by_corner.items():
+        clock, data = line.pad_inputs(every)
+        for setting in every:
+            for edge in EDGES:
+                offsets[corner, setting, edge] = clock[setting] - data[edge]
+    for setting in every:
+        say(f"{setting:>7}" + "".join(f"{offsets[corner, setting, edge]:>12.3f}" for corner in lines_by_corner
+                                      for edge in EDGES))
+    steps = {corner: [offsets[corner, setting + 1, "rise"] - offsets[corner, setting, "rise"]
+                      for setting in every[:-1]] for corner in lines_by_corner}
+    for corner in lines_by_corner:
+        say(f"{corner}: one step moves po_clk by {sum(steps[corner]) / len(steps[corner]):.3f} ns on average "
+            f"({min(steps[corner]):.3f} to {max(steps[corner]):.3f}), settings 0..7 span "
+            f"{offsets[corner, every[0], 'rise'] - offsets[corner, options.reset, 'rise']:+.3f} to "
+            f"{offsets[corner, every[-1], 'rise'] - offsets[corner, options.reset, 'rise']:+.3f} ns about "
+            f"setting {options.reset}, and falling data lags rising data by "
+            f"{offsets[corner, options.reset, 'rise'] - offsets[corner, options.reset, 'fall']:.3f} ns")
+
+    # Slacks of each setting and pair of loads, and the table
+    figures_by_corner = {}
+    for corner, line in lines_by_corner.items():
+        figures_by_corner[corner] = setting_slacks(line, constraints, settings, loads, options.branch_ns)
+        if options.figures:
+            os.makedirs(options.figures, exist_ok=True)
+            path = os.path.join(options.figures, f"board_settings_{corner}.txt")
+            write_figures(path, corner, figures_by_corner[corner], settings, loads, "model po_link_budget.py")
+            say(f"Wrote the model's figures to {path}")
+    table_low = min(line.table_low for line in lines_by_corner.values())
+    say()
+    return board_settings.analyse(figures_by_corner, settings, loads, options.reset, options.matched_pf,
+                                  table_low, say)
 
 
 def cell(value):
