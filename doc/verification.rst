@@ -19,8 +19,10 @@ The testbench has three drivers and a set of output monitors, all working from a
 * The SPI host runs mode 0 transactions at 25 MHz. spi_cs_n falls half a period before the first rising edge and
   rises half a period after the last falling edge, so it is high for at least half a period between transactions. A
   transaction may have fewer or more than 48 bits, or close half a period after its last rising edge. The turnaround
-  bits and the data bits of a read are driven with random values, which the chip must ignore.
-* The pin driver pulses rst_n and sync, stops and restarts ph_clk and checks irq at given times.
+  bits and the data bits of a read are driven with random values, which the chip must ignore. A write of PO_DELAY
+  can be placed inside a position frame and in a chosen clk cycle after a rising edge of po_clk at the pins.
+* The pin driver pulses rst_n and sync, stops and restarts ph_clk and checks irq at given times. It can also wait
+  for the next position frame at the pins and pulse rst_n inside it.
 
 A frame may also follow a rejected one at the very next rising edge of ph_clk, so that ph_frame is low at one falling
 edge only. The receiver must ignore such a frame, because it waits for ph_frame to be low for a whole cycle. The
@@ -62,6 +64,84 @@ before the burst as saturated, the pin checks (po_clk shape, timing, idle data, 
 irq, outputs in reset) with a wrapper that corrupted one output of the chip at a time, and irq in reset with a
 register block whose irq flop reset to 1. None of these copies is kept.
 
+The checks of PO_DELAY were seen to fail once each, in both programs where the check applies. The register reads
+failed with edited copies of po_delay.vec (reset value, bits [31:3], the value after PO_RST and after rst_n), and so
+did a copy of the vectors written by a chip model whose PO_RST sets PO_DELAY to its reset value. A changed word of a frame with a
+write inside it failed the frame check. The probe's plusarg +po_delay_fault forces a design point from the bench and
+is set by no committed run:
+
+======================  ==================================================  ============================================
+Fault                   Forced                                              Checks that failed
+======================  ==================================================  ============================================
+select_at_write         Select takes PO_DELAY at its own edge               Select load edge, select value, multiplexer
+                                                                            pins, following (0 cycles), and with d a cut
+                                                                            and a stretched high phase and pin offsets
+select_late             Select held at the old value for 3 more cycles      Select value, select load edge, following
+                                                                            (still old after four cycles), pin offsets
+po_rst_select           Select reset while a frame is cut by PO_RST           Select load edge, select value, pin offsets
+                                                                            and po_clk against the data
+reset_keeps_select      Select kept at 5 through rst_n                      Reset, select value, select load edge
+mux_high_stuck          u_mux_out.S held at 0                               Multiplexer pins, first edge with the new
+                                                                            delay, pin offsets and low phase
+setting_twice           PO_DELAY changed again one cycle after a write      Following (changed before the select
+                                                                            followed)
+======================  ==================================================  ============================================
+
+The bounds of 3 and 4 cycles, the load edge case and the data offset failed in copies of the probe with each limit
+lowered by one (the data at d), the coverage checks with copies of the vectors that placed every write in the same
+cycle, wrote the reset value before PO_RST or before rst_n, or wrote 3 instead of 4, and the placement guards
+with copies that
+asked for rst_n where no frame came and for a PO_DELAY write before any latency was measured. A copy of
+tests/run_bench.sh without the probe failed both po_delay runs for the missing start line.
+
+Position link delay probes
+--------------------------
+
+Release 1.1 adds PO_DELAY as patches to release 1.0's sources (eco/), and its testbench changes are among them.
+``make eco1-bench`` applies the patches to a copy under build/eco1/src and runs the bench there, as CI does.
+PO_DELAY moves po_clk against the data at the pins, which the zero-delay cell models do not show, and the select
+register behind it is not visible at the pins at all. The module po_delay_probe (tb/po_delay_probe.sv) therefore
+reads three points inside the chip: PO_DELAY (u_core.u_csr.po_delay), the select (u_core.u_po_tx.po_delay_sel) and
+the select pins of the multiplexers in u_core.u_po_delay. The sign-off bench must not reach inside the design, so
+design.json names tb/spc_tb.sv alone, and only tests/run_bench.sh builds the probe in, bound into spc_tb. Sign-off's
+bench and gate-level runs of po_delay see the pin checks above and the register reads, but none of the checks
+below. tests/run_bench.sh fails a run whose log lacks the probe's start line. The probe's rules come from
+:doc:`interface`, and only the three points are names of the design.
+
+The probe checks every run from the same start as the monitors:
+
+=========================  =====================================================================================
+Check                      Rule
+=========================  =====================================================================================
+Select load edge           The select changes only at the clk edge one period after po_clk falls at the pins, that
+                           is two cycles after it rises. Written as a concurrent assertion.
+Select value               At every falling clk edge the select equals PO_DELAY as it stood before the last load
+                           edge. It is 2 after rst_n, and PO_RST and the other soft resets leave it alone.
+Reset                      The select and PO_DELAY are both 2 while rst_n is low.
+Multiplexer pins           The select pins of u_mux_low, u_mux_high and u_mux_out show the select.
+Following a write          After PO_DELAY changes at clk edge W, the select takes the new value 1 to 3 cycles
+                           later, exactly 3 when W is itself a load edge. The first rising edge of po_clk with the
+                           new delay is launched at most 4 cycles after W, with the multiplexers on the new value.
+Pin timing                 Each edge of po_clk lies select times d after the clk edge that launched it, and each
+                           edge of po_data and po_frame 2d after it, so po_clk rises (select - 2) d after the data.
+                           po_clk is high for exactly one clk period, and low for two plus (new - old) d across a
+                           change of the select. All within 1 ps, where d is the delay of the delay cell.
+Coverage (po_delay run)    Writes landed inside frames in each of the three clk cycles of po_clk, a frame was cut
+                           by PO_RST and another met by rst_n, both with the select other than 2, and rising edges
+                           were checked at all eight settings (against data edges too where d is not zero).
+=========================  =====================================================================================
+
+The pin timing needs a delay in the line. Defining SPC_DELAY_CELL_PS gives the delay cell model
+(tb/cells/sg13g2_dlygate4sd1_1.v) a transport delay of that many picoseconds, and tests/run_bench.sh builds a
+second program with 250 ps, in which it runs po_delay again as cell_delay.test=po_delay. The multiplexers and the
+buffers keep zero delay. Without the define the model has zero delay, as in sign-off and the gate-level runs, and the
+pin timing checks reduce to zero offsets and exact widths. Pin edges within eight cell delays after rst_n falls are
+not judged, because the reset clears the launch registers between clk edges.
+
+Note that a change of the setting moves the next rising edge of po_clk against the falling edge before it, so one low
+phase at the pins is longer or shorter than two clk periods by (new - old) d. The high phase, which the receiver
+uses, never changes.
+
 Vectors and the chip model
 --------------------------
 
@@ -76,14 +156,19 @@ P       Phase frame: id, ph_clk edge of the first byte (even numbers are rising 
 O       Expected position frame, in order: id of the phase frame it solves, flags (cut by PO_RST, measured,
         saturated), seven words
 C       SPI transaction at a start time: write, read with expected value and mask, SYNC_TIME capture and
-        difference check, or a CTRL write placed inside a position frame from the latency last measured
-X       Pin event at a time: rst_n pulse, sync pulse, ph_clk stop and restart, irq level, figure mark, note, end
+        difference check, or a CTRL or PO_DELAY write placed inside a position frame from the latency last
+        measured, the PO_DELAY write in a given clk cycle after a rising edge of po_clk
+X       Pin event at a time: rst_n pulse, rst_n pulse inside the next position frame, sync pulse, ph_clk stop and
+        restart, irq level, figure mark, note, end
 ======  ======================================================================================================
 
 The specification fixes outcomes rather than cycle counts, so the chip model places every internal event in a window
 of time and raises Ambiguous for any expected value that would depend on the order of two windows that overlap. The
 generator keeps moving the stimulus until every expected value is fixed. An SPI write that rst_n interrupts is
-discarded, and a frame that a receiver reset meets is dropped. The windows, in clk cycles, are:
+discarded, and a frame that a receiver reset meets is dropped. PO_DELAY keeps bits [2:0] of a write, is set to 2 by
+rst_n and is not touched by CTRL. An rst_n pulse inside a position frame is given the whole span in which that
+frame can be sent, the frame is marked as cut, and the sequence number restarts behind it. The windows, in clk
+cycles, are:
 
 ================================================================  ===============  ==================================
 Event                                                             Window           Source
@@ -208,6 +293,13 @@ numerics          Frames before enable, first samples after enable, an air index
                   2.38e9 counts on the x and y axes with phase wraps and beam spots running into both clamps, a jump
                   that saturates the residuals, SOLVE_EN cleared during a solve, and a restart with the receiver and
                   the solver reset together.
+po_delay          PO_DELAY after reset, then every setting written with bits [31:3] set and read back, each held
+                  for about 150 po_clk cycles. All three soft resets together with PO_DELAY at 5. Then seven frames,
+                  each with one PO_DELAY write inside it (to 7, 0, 5, 1, 6, 2 and 4), placed in turn in the three
+                  clk cycles of po_clk. PO_RST inside a frame with PO_DELAY at 6, then a sync and two frames, and
+                  rst_n inside a frame with PO_DELAY at 5, then PO_DELAY, CTRL and ID. Every frame is compared byte
+                  by byte, and the probes (see above) check the select and, in cell_delay.test=po_delay, the pin
+                  timing.
 ================  ====================================================================================================
 
 Every run starts from a random state (+verilator+rand+reset+2, with a seed of its own), as the gate-level runs of
@@ -318,6 +410,28 @@ full_start_ns 625173 to full_end_ns 749497 and idle_start_ns 751497 to idle_end_
 cycles a sample is 132 kHz at 115 MHz. The coverage check of sign-off reaches 99.0% of the lines (1,406 of 1,420)
 and 97.9% of the branches (792 of 809).
 
+With PO_DELAY (release 1.1, ``make eco1-bench`` in the patched copy), the seven runs and cell_delay.test=po_delay
+pass in ``BENCH_JOBS=4 bash tests/run_bench.sh``. Its times are wall time on this machine:
+
+========================  =========  =========  ==========  ===============================================================
+Run                       Simulated  Wall time  Position    Result
+                                                frames
+========================  =========  =========  ==========  ===============================================================
+workload                  921 us     2.1 s      22          pass, the same figures as above
+resets                    933 us     1.7 s      18          pass
+reset_min                 385 us     0.5 s      0           pass
+spi                       2.24 ms    5.8 s      32          pass
+link                      1.56 ms    4.2 s      34          pass
+numerics                  1.89 ms    4.8 s      85          pass
+po_delay                  902 us     1.9 s      13          pass; 20 changes of PO_DELAY, the select followed after 1, 2
+                                                            and 3 cycles 7, 8 and 5 times, the first new po_clk edge
+                                                            after 2, 3 and 4 cycles as often
+cell_delay.test=po_delay  902 us     5.0 s      13          pass; 917 to 25,020 rising edges and 9 to 85 pairs with a data
+                                                            edge checked at each setting
+========================  =========  =========  ==========  ===============================================================
+
+The eight runs take 26 s, and the script with its two builds 2.5 minutes.
+
 Surviving mutants
 -----------------
 
@@ -401,6 +515,15 @@ The survivors below are not caught. None has a proof, and each reason says what 
 Not covered
 -----------
 
+* The select checks and the pin timing of PO_DELAY run only in tests/run_bench.sh, because the sign-off bench must
+  not reach inside the design. Sign-off's bench and its gate-level runs of po_delay check the register, the frames
+  and the po_clk shape at the pins only.
+* The pin timing uses one ideal cell delay of 250 ps and zero-delay multiplexers and buffers, so it shows which tap
+  drives po_clk, not the real skew, which is left to the timing analysis and the board check.
+* Whether the select is constant away from its load edge is shown by the assertion in simulation only.
+* po_clk while rst_n is low, which the interface does not specify. The reset clears the select at once, and the pin
+  edges right after rst_n falls are not judged.
+
 * An event in the same clk cycle as the write that clears it. The bench cannot place the two in one cycle from the
   pins, so the rule that the bit stays set is not checked.
 * Whether a profile access actually met a running lookup. The spi run sweeps eight command times across the span
@@ -420,7 +543,9 @@ Running
 -------
 
 tests/run_bench.sh regenerates the vectors when the generator or a model is newer than them, builds the testbench
-under build/tb with two threads, runs every run of design.json's bench (or of tests/cases/bench/runs.txt), prints
-each result with its figures and ends with a line of passes and failures. Give run names to run only those. A run's
+with the delay probes under build/tb/obj and again with the cell delay under build/tb/obj_cell, with BENCH_JOBS
+threads (two by default), runs every run of design.json's bench (or of tests/cases/bench/runs.txt) in the first and
+cell_delay.test=po_delay in the second, prints each result with its figures and ends with a line of passes and
+failures. Give run names to run only those. A run's
 log is build/tb/run.NAME.log. Until rtl/spc_core.sv exists, the script builds against a port-only placeholder, which
 you make by hand in build/tb/placeholder and never commit.

@@ -38,11 +38,15 @@ step unit-benches make --no-print-directory unit
 # The project's own checks, each on its good and bad inputs
 step top-layer-check bash tests/top_layer/run.sh
 step scan-order-check bash tests/scan_order/run.sh
+step board-settings-check bash tests/board_settings/run.sh
 step pad-list-check bash tests/pads/run.sh
 
 # Bench, mutants and coverage of the RTL
 step function verdict build/ci_function.log signoff run signoff/spc.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/function
+
+# Release 1.1: apply the ECO's patches to a copy and run its testbench
+step eco1-bench make --no-print-directory eco1-bench
 
 # Layout through global placement, with its floorplan checks
 step place make --no-print-directory place
