@@ -132,7 +132,7 @@ check-top-layer: $(CHECKS_DIR)/stage/stage.def scripts/check_top_layer.py
 # Targets from the layout and the figures above
 check-targets: $(CHECKS_DIR)/stage/stage.def
 	python3 scripts/check_targets.py --def $(CHECKS_DIR)/stage/stage.def --database $(CHECK_ODB) \
-	  --netlist $(CHECK_SYNTH) --clock $(CHECKS_DIR)/clock_slow.txt --clock $(CHECKS_DIR)/clock_fast.txt \
+	  --netlist $(CHECK_SYNTH) $(if $(START_NETLIST),--start-netlist $(START_NETLIST)) --clock $(CHECKS_DIR)/clock_slow.txt --clock $(CHECKS_DIR)/clock_fast.txt \
 	  --power-full $(CHECKS_DIR)/power_full.txt --power-idle $(CHECKS_DIR)/power_idle.txt \
 	  --workload $(CHECKS_DIR)/activity/bench.txt \
 	  --source $(CHECKS_DIR)/stage/source.txt --out $(CHECKS_DIR)/targets.txt
