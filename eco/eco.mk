@@ -109,14 +109,16 @@ eco1-bench: $(ECO_SRC)/applied
 
 # Own checks of the ECO layout, run in the patched copy so that they take its RTL, testbench and design
 # description, on the ECO's routed database. The board cases are those that the reset setting must meet, and the
-# settings check times every setting over the load grid.
+# settings check times every setting over the load grid. The start utilisation is that of release 1.0's netlist,
+# which sized the frozen floorplan.
 ECO_CHECK_TARGETS = check-reset4 check-clock check-power check-board check-board-settings check-scan check-top-layer \
                     check-targets
 
 eco1-checks: $(ECO_GDS)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) checks FLOW_BUILD=$(ECO_BUILD) \
 	  CHECKS_DIR=$(SPC_ROOT)/$(ECO_DIR)/checks SYNTH_NETLIST=$(SPC_ROOT)/$(ECO_NETLIST) \
-	  CHECK_TARGETS="$(ECO_CHECK_TARGETS)" BOARD_CASES="po_clk1_data7 po_clk7_data1 ph_edge3p0"
+	  CHECK_TARGETS="$(ECO_CHECK_TARGETS)" BOARD_CASES="po_clk1_data7 po_clk7_data1 ph_edge3p0" \
+	  START_NETLIST=$(SPC_ROOT)/$(SYNTH_NETLIST)
 
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.gds ;
 

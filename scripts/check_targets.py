@@ -114,6 +114,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the latest stage")
     parser.add_argument("--database", required=True, help="database the DEF and the figures were made from")
     parser.add_argument("--netlist", required=True, help="synthesised netlist")
+    parser.add_argument("--start-netlist", help="netlist that sized the floorplan, if not the synthesised one (an ECO)")
     parser.add_argument("--clock", action="append", default=[], help="clock figures of one corner")
     parser.add_argument("--power-full", required=True)
     parser.add_argument("--power-idle", required=True)
@@ -132,7 +133,8 @@ def main():
 
     # List the inputs and their dates
     print("Targets: inputs")
-    inputs = [args.def_file, args.database, args.netlist, *args.clock, args.power_full, args.power_idle,
+    args.start_netlist = args.start_netlist or args.netlist
+    inputs = [args.def_file, args.database, args.netlist, args.start_netlist, *args.clock, args.power_full, args.power_idle,
               args.workload]
     for path in inputs:
         print(f"  {stamp(path) if os.path.exists(path) else 'missing         '}  {path}")
@@ -183,18 +185,19 @@ def main():
     if core_area:
         start_area = 0.0
         counted = 0
-        for master, _ in netlist_masters(args.netlist):
+        for master, _ in netlist_masters(args.start_netlist):
             if classes.get(master, "").split()[:1] in (["CORE"], ["BLOCK"]):
                 start_area += sizes[master][0] * sizes[master][1]
                 counted += 1
         if not counted:
-            cannot("utilisation at the start", f"{START_UTILISATION_PCT:g}%", "no cells in the netlist", args.netlist)
+            cannot("utilisation at the start", f"{START_UTILISATION_PCT:g}%", "no cells in the netlist",
+                   args.start_netlist)
         else:
             start = 100.0 * start_area / core_area
             record("utilisation at the start", f"{START_UTILISATION_PCT:g}% +- {START_UTILISATION_TOLERANCE_PCT:g}",
                    f"{start:.1f}% ({counted} cells and SRAMs, {start_area:,.0f} um2)",
                    abs(start - START_UTILISATION_PCT) <= START_UTILISATION_TOLERANCE_PCT,
-                   f"{os.path.basename(args.netlist)}, {def_source}")
+                   f"{os.path.basename(args.start_netlist)}, {def_source}")
 
     # Hold cells against the standard-cell area, fill and decap left out
     synthesised = {name.lstrip("\\").rstrip() for _, name in netlist_masters(args.netlist)}
