@@ -165,3 +165,133 @@ Second reading
      - The ten position-link pins use the stronger 30 mA pad, and the window is checked with 1 pF on the clock and
        10 pF on the data, and the reverse, at both corners.
      - own timing run of the position link with unequal loads
+
+Release 1.1: position-link clock delay
+--------------------------------------
+
+Release 1.1 adds PO_DELAY and a tapped delay of po_clk against the position-link data as a functional ECO. Its plan
+was read against the requirements by a reviewer who had no part in it, together with the new text of
+doc/interface.rst (Position link, Registers, Resets), doc/datasheet.rst, runs/05-position-link.rst,
+scripts/po_link_budget.py, constraints/func.sdc and a first build of the change (three delay cells on each data path,
+the reset at tap 3, the data paths ending in a small buffer). Rows E1 to E5 were found in the plan and fixed there;
+rows E6 to E11 were found in this reading. The last column names what covers each row in release 1.1 as built: two
+delay cells on each data path, the reset at tap 2, and every path ending in the same multiplexer and pad driver.
+
+The reading's figures came from the kit's Liberty tables at the three corners with 5% OCV and are estimates. The
+figures given below as measured come from the board check on the ECO's routed database (runs/09-release-1.1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The reset tap's delay lies on po_clk and on the data outside their common clock, so OCV applies to it in both
+       checks. A board built to release 1.0's rule (1 pF on po_clk, 7 pF on the data) loses most of its +0.065 ns of
+       setup slack at the slow corner and fails without a write.
+     - serious
+     - PO_DELAY's reset value is chosen for slack: every board whose loads lie within 6 pF of each other must meet
+       the window at all three corners without a write. E6 reopens the figure.
+     - board check at the reset setting, 1/7 and 7/1 pF, three corners
+   * - E2
+     - Falling data edges take the fall arcs of the delay cells and the mux4, so the fixed data delay puts them about
+       0.11 ns later than rising edges at the slow corner. An alignment that holds for rising edges fails for
+       falling ones.
+     - minor
+     - No alignment is promised. The board check times rising and falling data edges against the rising edge of
+       po_clk.
+     - board check, both data edges
+   * - E3
+     - The pad's delay tables start at 2 pF, so every 1 pF figure is an extrapolation, including the two cases that
+       set the range.
+     - minor
+     - The load grid still runs from 1 to 10 pF, and rows below 2 pF are marked as extrapolated.
+     - board table in the datasheet and the pad list
+   * - E4
+     - A proof of the ECO netlist against the patched RTL leaves the lane products resting on random cycles, as in
+       release 1.0.
+     - minor
+     - The ECO netlist is proved in functional mode against the patched RTL synthesised by the release's own script,
+       netlist to netlist. The documents say where a comparison rests on random cycles.
+     - equivalence proof of the ECO netlist
+   * - E5
+     - A write whose register edge is itself a select load edge is taken at the next one. The select follows within
+       three clk periods, but the first po_clk edge with the new delay leaves the pin only after four.
+     - minor
+     - The specification states three periods for the select and four for the pin edge.
+     - po_delay testbench run, a write in each clk cycle of the po_clk period
+   * - E6
+     - OCV on the reset tap costs each check about 0.11 ns at the slow corner, not 0.05 ns, because both paths are
+       derated (5% of about 1.1 ns on each). The two 6 pF cases had 0.219 ns between them in release 1.0 (+0.065 ns
+       setup at 1/7 pF, +0.154 ns hold at 7/1 pF), so no centring of the reset tap keeps both.
+     - serious
+     - The reset moved to tap 2 and the data paths to two delay cells, which shortens both delays, and every path
+       ends in the same multiplexer and buffer. Measured on the layout, setting 2 still misses hold by 0.158 ns at
+       7/1 pF at the slow corner (setup +0.064 ns at 1/7 pF), so the reset setting serves boards whose loads lie
+       within 4 pF of each other (+0.065 ns), not 6 pF. Open, listed in signoff/pending as board_reset_6pf.
+     - board check at the reset setting over the load grid, three corners, both data edges
+   * - E7
+     - The specification gave steps of 0.27, 0.18 and 0.13 ns at slow, typical and fast, the delay cell's falling
+       delays at 10 fF. The rising edge of po_clk moves less with a tap's real load.
+     - minor
+     - The specification gives the steps measured by the board check on the layout: 0.235, 0.145 and 0.095 ns.
+     - board check, step per corner in its table
+   * - E8
+     - Synthesis stores the select bits that reset to 1 (po_delay_sel[0] and [1], and bits 0 and 1 of PO_DELAY) as
+       registers that reset to 0 with an inverter after Q, as a synthesis of rtl/po_tx.sv with the release's
+       settings shows. A case analysis of the reset value on the registers' outputs would select the wrong tap, and at
+       the constraints' equal 10 pF loads that can still pass unseen.
+     - serious
+     - The case analysis sits on the select pins of the three multiplexers in u_core.u_po_delay, with its reason in
+       the constraints. The board check prints the arrival of po_clk at its pin for every setting, and sign-off's
+       arrival at setting 2 lies between those of settings 1 and 3.
+     - sign-off run of spc_eco1 (slack), board check
+   * - E9
+     - The testbench's cell models have no delay, so every tap equals the po_clk register and the pins cannot show a
+       cut or stretched pulse. A select loaded at the clk edge where po_clk falls, changing 7 to 0, shortens that
+       pulse at the pin by up to the 2.1 ns that the falling edge takes through the line at the slow corner. The
+       planned frame check passes it, so a mutant of the load condition survives.
+     - serious
+     - The bench's run cell_delay.test=po_delay gives each delay cell 250 ps and checks the high time of po_clk, the
+       low time across a change and the offset against the data at the pins. It fails on a select loaded at the
+       write's own edge ("po_clk high for 7696 ps ... expected 8696 ps").
+     - bench runs po_delay and cell_delay.test=po_delay (doc/verification.rst)
+   * - E10
+     - rst_n resets the select to 2 at once while the line still carries the last edge. At setting 0, an rst_n
+       that asserts within about 0.5 ns after the po_clk register falls at the slow corner finds taps 1 and 2 still
+       high, and the pin rises again for up to that time. The data pass the fixed delay too, so the receiver can
+       take the last byte twice. In release 1.0 rst_n could only shorten a pulse.
+     - minor
+     - The specification states under "Resets" that asserting rst_n can put one short extra po_clk pulse, up to the
+       delay of tap 2, on the pin while the frame being sent is cut.
+     - the specification only. The bench does not judge pin edges within eight cell delays after rst_n falls, so
+       the extra pulse is not checked (doc/verification.rst, Not covered)
+   * - E11
+     - The tests were not patched in the reading's build. The reference model read 0 at every address above 0x16,
+       so the bench's spi run, which reads 0x17 after rst_n, expected 0 and got the reset value, and the peripheral
+       unit vectors treated 0x17 as unused. No po_delay run existed.
+     - serious
+     - The test patch in eco/ adds PO_DELAY (three bits, reset 2, kept through PO_RST) to the model and to both vector
+       generators, and adds the runs po_delay and cell_delay.test=po_delay of E5, E9 and E10.
+     - bench spi, po_delay and cell_delay.test=po_delay on the patched copy (make eco1-bench)
+
+These cases showed no fault:
+
+- a write in each clk cycle of the po_clk period, and a write during PO_RST, which leaves po_tick running so that
+  the select follows as stated
+- the select load edge against the line. Tap 7 is low 2.24 ns after the po_clk register falls at the slow corner
+  with OCV, and the load edge comes 8.70 ns after it.
+- the range with one setting for all three corners. On the layout, settings 4 to 7 meet 1 pF on po_clk with 10 pF on the data, and
+  setting 0 meets the reverse (+0.055 ns, slow hold). Every board on the 1 pF grid has a setting.
+- scan. The seven new registers all reset on rst_n, so every chain still ends on a reset flop.
+- the requirements' budgets. The ECO adds 288 cells and removes 67, and no
+  pads, and it moves po_clk's pin edge by at most about 2 ns, which is less than one clk cycle of latency.
+
+Some questions were not examined: the free sites beside the launch rows, the release of release 1.0's dont_touch
+marks, the wire loads after routing, the idle power of the po_clk line (ten cells toggling at 38 MHz), and the
+simulator's multiplexer models with an unknown select. The review ran no simulation, equivalence, scan or layout
+check. Besides the Liberty tables, the only run was the synthesis of rtl/po_tx.sv behind E8.

@@ -84,14 +84,16 @@ reset.
 For boards whose loads differ by more, you move po_clk against the data with PO_DELAY. po_clk leaves the core
 through a line of eight taps, seven delay cells long, and a multiplexer, and each data and frame pin through a fixed
 delay equal to that of tap 2. SETTING 2 is the reset value. Each step up moves po_clk later against the data by one
-delay cell (about 0.27 ns at the slow corner, 0.18 ns typical and 0.13 ns fast), and each step down moves it
-earlier by the same. The table under "Board loads and PO_DELAY" in the datasheet gives the setting for your loads.
+delay cell (0.235 ns at the slow corner, 0.145 ns typical and 0.095 ns fast, measured on the layout), and each step
+down moves it earlier by the same. The table under "Board loads and PO_DELAY" in the datasheet gives the setting for
+your loads. The reset setting meets the window on boards whose loads lie within 4 pF of each other.
 
 The multiplexer's select loads from PO_DELAY only at the clk edge one period after po_clk falls, when every tap of
 the line is low, so a write never cuts or stretches a po_clk pulse and frames go on unchanged. Counted from the clk
 edge at which PO_DELAY takes the write, the select follows within three clk periods, and the first rising edge of
 po_clk with the new delay leaves the pin within four. A write whose register edge is itself a select load edge is
-taken at the next one, three periods later.
+taken at the next one, three periods later. The high phase of po_clk never changes, but the low phase in which the
+select changes is longer or shorter than two clk periods by the difference of the two delays.
 
 Each solution is sent as one frame of seven 32-bit words, most significant byte first, one byte per po_clk cycle.
 po_frame is high for the 28 bytes of the frame and low between frames, and po_data is zero outside frames.
@@ -225,6 +227,10 @@ CTRL.PO_RST        Position link; a frame being sent is cut off. PO_DELAY and th
                    delay select keep their values
 spi_cs_n high      SPI bit counter and shift register only                              half a period
 =================  ==================================================================  ================
+
+Asserting rst_n sets the delay select back to 2 at once. With a setting below 2, a po_clk edge that is still in the
+line can then reach the pin a second time, so one short extra po_clk pulse, no longer than the delay of tap 2, can
+follow the assertion while the frame being sent is cut.
 
 rst_n is asserted asynchronously and released through synchronisers on clk and ph_clk, so ph_clk must run for the
 receiver to leave reset. While RX_RST is set, or ph_clk is stopped after it was set, STATUS.RX_IN_RESET is 1 and the
