@@ -120,6 +120,18 @@ eco1-checks: $(ECO_GDS)
 	  CHECK_TARGETS="$(ECO_CHECK_TARGETS)" BOARD_CASES="po_clk1_data7 po_clk7_data1 ph_edge3p0" \
 	  START_NETLIST=$(SPC_ROOT)/$(SYNTH_NETLIST)
 
+# Pad list and hand-off views of the ECO layout, from the patched copy's constraints. The pad list gives the
+# table of PO_DELAY settings from the board check of eco1-checks.
+.PHONY: eco1-pads eco1-views
+
+eco1-pads: $(ECO_GDS)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) pads FLOW_BUILD=$(ECO_BUILD) PADS_DIR=../pads \
+	  PADS_ROOT=$(SPC_ROOT) PADS_OUT=$(SPC_ROOT)/doc/pads.rst PADS_EXTRA="--board-settings ../checks/board_settings.txt"
+
+eco1-views: $(ECO_GDS)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) views check-views FLOW_BUILD=$(ECO_BUILD) \
+	  VIEWS_DIR=$(SPC_ROOT)/$(ECO_DIR)/views
+
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.gds ;
 
 include tools/eco.mk

@@ -540,8 +540,36 @@ def write_rst(args, layout, pads, timing, database, command):
     heading("Board rules", "-")
     for paragraph in board_rules(by_port, edges, signals):
         prose(paragraph)
+    if args.board_settings:
+        heading("Position link delay", "-")
+        prose("PO_DELAY sets the delay of po_clk against the data (doc/interface.rst). The table below is the "
+              f"board check's table of settings on this layout (``{os.path.relpath(args.board_settings, args.root)}``"
+              f" of {stamp(args.board_settings)}): the settings that meet setup and hold at the slow, typical and "
+              "fast corners, by the load on po_clk (rows) and on a data pin (columns). A board takes a setting "
+              "that appears under both its lightest and its heaviest data load.")
+        add("::")
+        add()
+        for line in settings_table(args.board_settings):
+            add("   " + line)
+        add()
     with open(args.out, "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines).rstrip() + "\n")
+
+
+def settings_table(path):
+    """The table of PO_DELAY settings that the board check wrote, with its footnote."""
+    lines = open(path, encoding="utf-8").read().splitlines()
+    starts = [index for index, line in enumerate(lines) if line.startswith("Settings that meet setup and hold")]
+    if len(starts) != 1:
+        raise PadError(f"{path} holds no single table of settings")
+    table = []
+    for line in lines[starts[0] + 1:]:
+        if not line.strip():
+            break
+        table.append(line)
+    if len(table) < 12 or not table[-1].startswith("A board takes"):
+        raise PadError(f"the table of settings in {path} is cut short")
+    return table[:-1]
 
 
 def main():
@@ -551,6 +579,7 @@ def main():
     parser.add_argument("--out", help="reStructuredText page to write")
     parser.add_argument("--pads", type=int, default=56, help="number of pads that the DEF must have")
     parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+    parser.add_argument("--board-settings", help="table of PO_DELAY settings written by the board check")
     args = parser.parse_args()
     command = " ".join(["python3", os.path.relpath(os.path.abspath(sys.argv[0]), args.root)] + sys.argv[1:])
 
