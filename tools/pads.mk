@@ -7,6 +7,7 @@ PADS_CORNERS  = slow typ fast
 PADS_EDGES    = 3.0 0.12
 PADS_OUT     ?= doc/pads.rst
 PADS_ROOT    ?= $(SPC_ROOT)
+PADS_TIMING  ?= $(PADS_DIR)/ports
 PADS_EXTRA   ?=
 
 .PHONY: pads
@@ -21,5 +22,5 @@ pads:
 	    $(LAYOUT_TOOL) -threads $(PADS_THREADS) -exit flow/port_timing.tcl > $$run.log 2>&1 || status=1; \
 	  grep -E "^Ports: (wrote|cannot)|Error" $$run.log; \
 	done; done; done; [ $$status -eq 0 ]
-	python3 scripts/pad_list.py --def $(patsubst $(PADS_ROOT)/%,%,$(RESULTS))/6_final.def --timing $(PADS_DIR)/ports \
-	  --out $(PADS_OUT) --root $(PADS_ROOT) $(PADS_EXTRA)
+	cd $(PADS_ROOT) && python3 scripts/pad_list.py --def $(patsubst $(PADS_ROOT)/%,%,$(RESULTS))/6_final.def \
+	  --timing $(PADS_TIMING) --out $(PADS_OUT) $(PADS_EXTRA)
