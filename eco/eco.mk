@@ -126,7 +126,8 @@ eco1-checks: $(ECO_GDS)
 
 eco1-pads: $(ECO_GDS)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) pads FLOW_BUILD=$(ECO_BUILD) PADS_DIR=../pads \
-	  PADS_ROOT=$(SPC_ROOT) PADS_OUT=$(SPC_ROOT)/doc/pads.rst PADS_EXTRA="--board-settings ../checks/board_settings.txt"
+	  PADS_ROOT=$(SPC_ROOT) PADS_TIMING=$(ECO_DIR)/pads/ports \
+	  PADS_EXTRA="--board-settings $(ECO_DIR)/checks/board_settings.txt"
 
 eco1-views: $(ECO_GDS)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) views check-views FLOW_BUILD=$(ECO_BUILD) \
