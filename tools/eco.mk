@@ -3,12 +3,15 @@
 # Release 1.1: the ECO netlist against the patched RTL's synthesised netlist, netlist to netlist, with scan_en
 # and test_mode low. Both sides drive the scan_out pads low, as the RTL does, so the chain ends are left out.
 EQ_ECO_DIR     = $(ECO_DIR)/eq
-EQ_ECO_BUDGET ?= 1200
+EQ_ECO_BUDGET ?= 3600
 EQ_ECO_NETLIST = $(EQ_ECO_DIR)/netlist/spc_chip_func.v
 
 .PHONY: equivalence-eco1
 
-equivalence-eco1: $(EQ_ECO_DIR)/proof/passed
+# Three proofs: the ECO netlist against the patched RTL's synthesised netlist (netlist to netlist), the ECO
+# netlist against the patched RTL, guided by release 1.0's synthesis stages since its unchanged logic is that
+# synthesis, and the synthesised netlist against the patched RTL
+equivalence-eco1: $(EQ_ECO_DIR)/rtl_proof/passed $(EQ_ECO_DIR)/synth_proof/passed $(EQ_ECO_DIR)/proof/passed
 
 $(EQ_ECO_NETLIST): $(ECO_RESULTS)/6_final.odb flow/eco1_netlist.tcl
 	mkdir -p $(dir $@)
@@ -33,3 +36,13 @@ $(EQ_ECO_DIR)/proof/passed: $(EQ_ECO_REFERENCE) $(EQ_ECO_NETLIST) $(EQ_SCRIPT) t
 	$(EQ_RUN) $(foreach hold,$(EQ_HOLD_PLACE),--hold $(hold)) --budget $(EQ_ECO_BUDGET) --name eco1 \
 	  --reference $(EQ_ECO_REFERENCE) --netlist $(EQ_ECO_NETLIST) --stages $(ECO_SYNTH)/stages \
 	  --work $(EQ_ECO_DIR)/proof --passed $@
+
+$(EQ_ECO_DIR)/rtl_proof/passed: $(EQ_ECO_REFERENCE) $(EQ_ECO_NETLIST) $(EQ_SCRIPT) tools/eco.mk
+	$(EQ_RUN) $(foreach hold,$(EQ_HOLD_PLACE),--hold $(hold)) --budget $(EQ_BUDGET) --name eco1_rtl \
+	  --reference $(EQ_ECO_DIR)/rtl/spc_chip.v --netlist $(EQ_ECO_NETLIST) --stages $(SYNTH_DIR)/stages \
+	  --work $(EQ_ECO_DIR)/rtl_proof --passed $@
+
+$(EQ_ECO_DIR)/synth_proof/passed: $(EQ_ECO_REFERENCE) $(EQ_SCRIPT) tools/eco.mk
+	$(EQ_RUN) $(foreach hold,$(EQ_HOLD),--hold $(hold)) --budget $(EQ_BUDGET) --name eco1_synth \
+	  --reference $(EQ_ECO_DIR)/rtl/spc_chip.v --netlist $(ECO_NETLIST) --stages $(ECO_SYNTH)/stages \
+	  --work $(EQ_ECO_DIR)/synth_proof --passed $@
