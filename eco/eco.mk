@@ -62,6 +62,9 @@ $(ECO_PATCH): $(ECO_NETLIST) $(RESULTS)/6_final.def scripts/eco_patch.py
 	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --out $@ > $(ECO_BUILD)/eco1_patch.log
 	grep -v "rewire" $(ECO_BUILD)/eco1_patch.log
 
+# Release 1.0's final DEF and database come with its GDS
+$(RESULTS)/6_final.def $(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds ;
+
 # Run the ECO stage on a copy of release 1.0's routed database
 eco1-layout: $(ECO_RESULTS)/5_route.odb
 

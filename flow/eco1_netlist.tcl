@@ -30,5 +30,23 @@ foreach bterm [$block getBTerms] {
 }
 if {$tied != 3} { error "Netlist: tied $tied scan_out pads, not three" }
 
-write_verilog -remove_cells $cover_cells $::env(FLOW_NETLIST_FUNC)
+# Remove the buffers that drove those pads and now drive nothing
+set removed {}
+set sweeping 1
+while {$sweeping} {
+  set sweeping 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    if {[llength [[$output getNet] getITerms]] > 1 || [llength [[$output getNet] getBTerms]]} continue
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    set sweeping 1
+  }
+}
+puts "Netlist: removed [llength $removed] buffers that drove nothing but the scan_out pads: $removed"
+
+# Leave out the antenna diodes too, which only load a net
+write_verilog -remove_cells [concat $cover_cells sg13g2_antennanp] $::env(FLOW_NETLIST_FUNC)
 puts "Netlist: wrote $::env(FLOW_NETLIST_FUNC) with the scan_out pads tied low"
