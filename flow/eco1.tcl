@@ -45,9 +45,14 @@ proc old_net {spec} {
   return [$iterm getNet]
 }
 
+# Escape the brackets of a netlist name as the database holds them, so that a bit index is not read as a bus
+proc escaped {name} {
+  return [string map [list "\\\[" "\\\[" "\\\]" "\\\]" "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
 proc new_net {name} {
   set block [ord::get_db_block]
-  set net_name $::prefix[string map {/ _} $name]
+  set net_name [escaped $::prefix[string map {/ _} $name]]
   set net [$block findNet $net_name]
   if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
   return $net
@@ -78,6 +83,7 @@ foreach item $eco_cells {
 set scan_masters {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1
                   sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set added {}
+set by_patch {}
 set registers {}
 set touched {}
 foreach item $eco_cells {
@@ -86,7 +92,7 @@ foreach item $eco_cells {
     set master [dict get $scan_masters $master]
     lappend registers $name
   }
-  set cell_name [expr {$role eq "seed" ? $name : "$prefix$name"}]
+  set cell_name [escaped [expr {$role eq "seed" ? $name : "$prefix$name"}]]
   set inst [odb::dbInst_create $block [$db findMaster $master] $cell_name]
   if {$inst eq "NULL"} { error "ECO: cannot create $cell_name ($master)" }
   foreach {pin kind value} $pins {
@@ -98,7 +104,8 @@ foreach item $eco_cells {
     }
     if {$kind ne "clock"} { dict set touched [[[$inst findITerm $pin] getNet] getName] 1 }
   }
-  dict set added $name $inst
+  dict set added [$inst getName] $inst
+  dict set by_patch $name $inst
 }
 puts "ECO: created [dict size $added] cells, [llength $registers] of them scan flops"
 
@@ -339,7 +346,7 @@ set leaf_buffers 0
 set new_leaves {}
 foreach item $eco_clocks {
   lassign $item name peers
-  set inst [dict get $added $name]
+  set inst [dict get $by_patch $name]
   set here [iterm_centre [$inst findITerm CLK]]
   set best ""
   set nearest ""
@@ -393,7 +400,7 @@ foreach item $eco_clocks {
 # registers, synchroniser stages and lockup latches are not taken.
 foreach item $eco_clocks {
   lassign $item name peers
-  set inst [dict get $added $name]
+  set inst [dict get $by_patch $name]
   set here [iterm_centre [$inst findITerm CLK]]
   set best ""
   foreach peer $peers {
