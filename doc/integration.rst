@@ -20,14 +20,20 @@ Board rules
 
 The position link's window holds when po_clk and the data pins carry equal loads anywhere up to 10 pF. A load
 difference between po_clk and a data pin moves that data edge against the clock, by 0.128 ns per pF for the 30 mA
-pad at the slow corner. There, with 5% OCV, no launch on the chip can meet both 1 pF on po_clk with 10 pF on the
-data and the reverse: the load spread takes 2.30 ns of the 3 ns window, OCV 0.81 ns and uncertainty 0.31 ns
-(``scripts/po_link_budget.py``), and a weaker pad does worse. Keep the load on po_clk within 6 pF of the load on
-each data and frame pin. The launch registers stand at their pads on one clock leaf (``flow/po_launch.tcl``), and
-the own board check of the routed chip meets the window at that rule's edge (1 pF against 7 pF, either way round)
-by 0.065 ns on setup and 0.154 ns on hold at the slow corner (``make checks``, cases ``po_clk1_data7`` and
-``po_clk7_data1``; ``runs/05-position-link.rst``). The fast corner holds at any loads. The requirement's case of any loads up to
-10 pF is not met (design review S5).
+pad at the slow corner. There, with 5% OCV, no fixed launch can meet both 1 pF on po_clk with 10 pF on the data and
+the reverse: the load spread takes 2.30 ns of the 3 ns window, OCV 0.81 ns and uncertainty 0.31 ns
+(``scripts/po_link_budget.py``).
+
+Release 1.0 therefore asks you to keep the load on po_clk within 6 pF of the load on each data and frame pin, and
+meets the window at that rule's edge by 0.065 ns on setup and 0.154 ns on hold at the slow corner
+(``runs/05-position-link.rst``).
+
+Release 1.1 adds PO_DELAY, which moves po_clk against the data in steps of 0.235 ns at the slow corner. Every
+combination of loads from 1 to 10 pF on po_clk and on each data pin has a setting that meets the window at all three
+corners; ``doc/datasheet.rst`` (Board loads and PO_DELAY) and ``doc/pads.rst`` give the table. Write the setting
+for your board once after rst_n, before you rely on the link. Without a write, the reset setting meets boards whose
+loads lie within 4 pF of each other. A board built to release 1.0's 6 pF rule must write PO_DELAY, because the reset
+setting misses hold by 0.158 ns at the slow corner with 7 pF on po_clk and 1 pF on the data (``runs/09-release-1.1.rst``).
 
 Clocking and resets
 -------------------
