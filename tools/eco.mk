@@ -43,6 +43,6 @@ $(EQ_ECO_DIR)/rtl_proof/passed: $(EQ_ECO_REFERENCE) $(EQ_ECO_NETLIST) $(EQ_SCRIP
 	  --work $(EQ_ECO_DIR)/rtl_proof --passed $@
 
 $(EQ_ECO_DIR)/synth_proof/passed: $(EQ_ECO_REFERENCE) $(EQ_SCRIPT) tools/eco.mk
-	$(EQ_RUN) $(foreach hold,$(EQ_HOLD),--hold $(hold)) --budget $(EQ_BUDGET) --name eco1_synth \
+	$(EQ_RUN) $(foreach hold,$(EQ_HOLD),--hold $(hold)) --budget $(EQ_ECO_BUDGET) --name eco1_synth \
 	  --reference $(EQ_ECO_DIR)/rtl/spc_chip.v --netlist $(ECO_NETLIST) --stages $(ECO_SYNTH)/stages \
 	  --work $(EQ_ECO_DIR)/synth_proof --passed $@
