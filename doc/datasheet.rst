@@ -7,9 +7,10 @@ beam-to-mirror geometry by two Newton iterations on two multiply-accumulate lane
 on a second link at a third of the core clock. An SPI port loads the mirror profiles and calibration constants.
 The die is 2,505 um square with 56 pads (14 a side, 20 of them supply) and nine SRAMs.
 
-Every figure below comes from the release run (``runs/08-release.rst``): ``make signoff`` from a clean checkout,
-the ``signoff`` command's report, and the project's own checks (``make checks``) on the same layout. Power figures
-use the typical corner, at which the SRAMs have their own models.
+This sheet describes release 1.1, which adds PO_DELAY to release 1.0 as a functional ECO. Every figure below comes
+from release 1.1's run (``runs/09-release-1.1.rst``): ``make signoff`` from a clean checkout, the ``signoff``
+command's report on the ECO layout (configuration spc_eco1), and the project's own checks of the same layout
+(``make eco1-checks``). Power figures use the typical corner, at which the SRAMs have their own models.
 
 Clocks and modes
 ----------------
@@ -32,24 +33,26 @@ Targets
 ==========================================  ====================  ========================================  ==========
 Target                                      Limit                 Measured                                  Corner
 ==========================================  ====================  ========================================  ==========
-Setup, 5% OCV, both modes                   slack >= 0            +0.307 ns (flop ends; latch ends borrow)  slow
-Hold, both modes                            slack >= 0            +0.034 ns (shift), +0.079 ns (func)       fast
-Hold, both modes                            slack >= 0            +0.145 ns (shift), +0.205 ns (func)       slow
+Setup, 5% OCV, both modes                   slack >= 0            0.000 ns (latch ends borrow)              slow
+Hold, both modes                            slack >= 0            +0.032 ns (shift), +0.078 ns (func)       fast
+Hold, both modes                            slack >= 0            +0.138 ns (shift), +0.205 ns (func)       slow
 Input edges 0.12 to 3.0 ns                  timing at both ends   met                                       all
 Core outline square, start utilisation      within 10%, 52%       1,781.3 x 1,784.2 um, 51.7%               n/a
 Die area (outline of the frozen RTL)        6,280,000 um2         6,275,025 um2                             n/a
 Signal routing on Metal1 to Metal5          no wire above         none above Metal5 (own check)             n/a
-Static IR drop per rail                     3%                    0.11% VDD, 0.09% VSS                      typical
-Insertion delay from the CLK pad            3.5 ns                2.341 ns, 1.049 ns                        slow, fast
+Static IR drop per rail                     3%                    0.11% VDD, 0.10% VSS                      typical
+Insertion delay from the CLK pad            3.5 ns                2.341 ns, 1.050 ns                        slow, fast
 Skew over flops and SRAM clock pins         0.6 ns                0.397 ns, 0.189 ns                        slow, fast
-Hold buffers                                8% of cell area       1.18%                                     n/a
-Idle standard-cell power against full load  15%                   12.8%                                     typical
+Hold buffers                                8% of cell area       1.17%                                     n/a
+Idle standard-cell power against full load  15%                   13.2%                                     typical
 Latency, last phase word to position word   1,000 cycles          757 cycles                                bench
 Solution interval at 100 kHz                1,150 cycles          1,150 cycles (capacity 874)               bench
-Position link window, loads within 6 pF     +-1.5 ns at the pins  met (+0.065 ns setup, +0.154 hold)        slow
-Position link window, any loads to 10 pF    +-1.5 ns at the pins  not met: -0.269 ns setup, -0.180 ns       slow
-DRC with seal ring and fill                 no marker             no marker counted (3 of 3 items)          n/a
-LVS                                         clean                 clean (25 of 25 items)                    n/a
+Position link window, equal 10 pF loads     +-1.5 ns at the pins  +0.551 ns setup, +0.535 ns hold           slow
+Position link window, any loads to 10 pF    +-1.5 ns at the pins  met with a PO_DELAY setting (table)       all three
+Position link at reset, loads within 6 pF   +-1.5 ns at the pins  not met: -0.158 ns hold at 7/1 pF         slow
+Position link at reset, loads within 4 pF   +-1.5 ns at the pins  met (+0.065 ns hold at 5/1 pF)            all three
+DRC with seal ring and fill                 no marker             not finished (1.0: no marker)             n/a
+LVS                                         clean                 not finished (1.0: 25 of 25 items)        n/a
 ==========================================  ====================  ========================================  ==========
 
 Power and area
@@ -58,24 +61,53 @@ Power and area
 ==============================================  ==========================
 Figure                                          Value
 ==============================================  ==========================
-Full load, standard cells                       19.04 mW
+Full load, standard cells                       19.13 mW
 Full load, SRAMs and pads                       0.12 mW and 7.32 mW
-Idle (links idle, SPI quiet), standard cells    2.44 mW
-Sign-off's power over the testbench run         14.26 mW
-Synthesised cells                               48,391
-Standard-cell area, placed and routed           1,215,557 um2
-Core utilisation after routing                  60.2%
+Idle (links idle, SPI quiet), standard cells    2.53 mW
+Sign-off's power over the testbench run         14.26 mW (release 1.0; the ECO's item passed, see the record)
+Standard cells, layout (fill left out)          61,388 (release 1.0: 61,167)
+Standard-cell area, placed and routed           1,218,399 um2 (own check)
+Core utilisation after routing                  59.9% (release 1.0, sign-off's utilisation_pct: cells and memories over the core)
+ECO: cells added, removed, moved                288, 67, 0 (own count of the two DEFs)
 ==============================================  ==========================
 
 Full-load and idle power come from the testbench's workload run on the final netlist, in its full-load and idle
 windows, with the routed parasitics.
 
+Board loads and PO_DELAY
+------------------------
+
+Release 1.1 lets the host move po_clk against the data with PO_DELAY (``doc/interface.rst``). The table gives the
+settings that meet setup and hold at the pins at the slow, typical and fast corners, by the load on po_clk (rows)
+and on a data or frame pin (columns), from the board check on the routed layout. Take a setting that appears both
+under the lightest and under the heaviest of your data loads. Rows and columns marked * lie below the pad's delay
+tables, which start at 2 pF, and are extrapolated.
+
+::
+
+    po_clk     1*      2      3      4      5      6      7      8      9     10
+        1*    0-4    0-5    0-5    1-6    1-6    2-6    2-7    3-7    3-7    4-7
+         2    0-3    0-4    0-4    0-5    1-5    1-6    2-6    2-7    3-7    3-7
+         3    0-3    0-3    0-4    0-4    0-5    1-5    1-5    2-6    2-6    2-7
+         4    0-2    0-3    0-3    0-4    0-4    0-5    1-5    1-5    1-6    2-6
+         5    0-2    0-2    0-3    0-3    0-4    0-4    0-4    1-5    1-5    1-5
+         6    0-1    0-2    0-2    0-3    0-3    0-4    0-4    0-4    1-5    1-5
+         7    0-1    0-1    0-2    0-3    0-3    0-3    0-4    0-4    0-4    1-5
+         8    0-1    0-1    0-2    0-2    0-3    0-3    0-3    0-3    0-4    0-4
+         9      0    0-1    0-1    0-2    0-2    0-2    0-3    0-3    0-3    0-4
+        10      0      0    0-1    0-1    0-2    0-2    0-2    0-3    0-3    0-3
+
+Every combination of 1 to 10 pF has a setting. The tightest is 10 pF on po_clk with 1 pF on a data pin, which only
+setting 0 meets (+0.055 ns hold at the slow corner). Each step moves po_clk by 0.235 ns at the slow corner, 0.145 ns
+typical and 0.095 ns fast. The reset setting, 2, meets every board whose loads lie within 4 pF of each other
+(+0.065 ns hold at the slow corner, 5/1 pF). Boards built to release 1.0's rule of 6 pF must write PO_DELAY: with 7 pF
+on po_clk and 1 pF on the data, setting 2 misses hold by 0.158 ns at the slow corner.
+
 Not met
 -------
 
-- The position link's window is not met when po_clk and a data pin carry very different loads. With 1 pF on
-  po_clk and 10 pF on the data, setup misses by 0.269 ns at the slow corner, and with the loads the other way round
-  hold misses by 0.180 ns. The pads' own delay spread takes 2.30 ns of the 3 ns window at the slow corner, so the
-  board must keep the loads within 6 pF of each other (``doc/integration.rst``).
+- Without a write of PO_DELAY, the position link's window is met only where the loads lie within 4 pF of each
+  other. A board built to release 1.0's rule of 6 pF must write the setting from the table: with 7 pF on po_clk and
+  1 pF on the data, the reset setting misses hold by 0.158 ns at the slow corner.
 - Sign-off's ``routing.top_layer`` item counts the bond pads' TopMetal2 openings as routing and reads 36 nets above
   Metal5. No signal or clock wire lies above Metal5, which the project's own check of the routed DEF shows.

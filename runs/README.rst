@@ -25,4 +25,6 @@ link hook, attempts   routed, own check      n/a     n/a     n/a     0         0
 make signoff, fill    sign-off, FAIL         0.000   0.000   +0.034  0 (367)   0       1,215,557   ``07-whole-signoff.rst``
 release 1.0, a379e40  sign-off, OPEN         0.000   0.000   +0.034  0 (367)   0       1,215,557   ``08-release.rst``
 release 1.0, bars     sign-off, FAIL         0.000   0.000   +0.034  0 (367)   0       1,215,557   ``08-release.rst``
+release 1.0, 60d47c9  sign-off, OPEN         0.000   0.000   +0.034  0 (367)   0       1,215,557   ``09-release-1.1.rst``
+release 1.1 ECO       sign-off, unfinished   0.000   0.000   +0.032  0         n/a     1,218,399   ``09-release-1.1.rst``
 ====================  =====================  ======  ======  ======  ========  ======  ==========  ==========================
