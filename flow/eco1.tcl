@@ -186,7 +186,8 @@ foreach item $removed { puts "ECO: removed $item" }
 
 # Aim each new cell at the middle of the pins that it connects, over a few passes so that chains settle. On a
 # net of many pins a load looks only at the driver. The nets of new registers and tie cells steer only their
-# driver, so that the delay line stays between its registers and pads and the select goes to the multiplexers.
+# driver, so that the delay line stays between its registers and pads and the select goes to the multiplexers. A
+# multiplexer's select pins steer nothing, so that the data multiplexers stay on their data paths.
 proc iterm_centre {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -209,6 +210,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
       if {[dict exists $steering [$net getName]] && [dict get $steering [$net getName]] ne $inst} continue
+      if {[regexp {^sg13g2_mux} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {S S0 S1}} continue
       set others [$net getITerms]
       if {[llength $others] > 24 && ![$iterm isOutputSignal]} {
         set others [lmap other $others { expr {[$other isOutputSignal] ? $other : [continue]} }]
@@ -312,7 +314,10 @@ dict for {name inst} $added {
 puts "ECO: placed [dict size $added] cells, removing $fill_removed fill cells, $moved_far more than 100 um from their aim"
 
 # Hang each new register on a leaf of its clock near it, one that has room under the fanout limit. The new
-# registers load on every edge, so only leaves with no clock gate above them serve.
+# registers load on every edge, so only leaves with no clock gate above them serve, and a net that drives clock
+# gates is no leaf: its registers would lead the tree. A new leaf copies a leaf buffer that drives no clock gate,
+# so that it sits at the depth of the tree's leaves, and stands beside that leaf, so that the parent's wire stays
+# as it was and the leaves beside it keep their timing; the new leaf drives the wire to its registers.
 set leaf_reach 60
 proc leaf_load {net} {
   set count 0
@@ -339,11 +344,18 @@ proc gated {net} {
   return $result
 }
 set gated_nets {}
+proc drives_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {lgcp} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 set leaf_buffers 0
 set new_leaves {}
+set new_leaf_sites {}
 foreach item $eco_clocks {
   lassign $item name peers
   set inst [dict get $by_patch $name]
@@ -363,13 +375,19 @@ foreach item $eco_clocks {
     }
     if {$driver eq ""} continue
     set cost [distance $here [iterm_centre $driver]]
+    set reach $cost
+    if {[dict exists $new_leaf_sites [$net getName]]} {
+      # A new leaf serves registers near the register that it was made for
+      set reach [distance $here [dict get $new_leaf_sites [$net getName]]]
+    }
     set input [[$driver getInst] findITerm A]
     set parent [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    if {[drives_gate $net]} continue
     if {$parent ne "NULL" && [leaf_load $parent] < 8 && ($nearest eq "" || $cost < [lindex $nearest 0])} {
       set nearest [list $cost $driver]
     }
     if {[leaf_load $net] >= 8} continue
-    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net] }
+    if {$best eq "" || $reach < [lindex $best 0]} { set best [list $reach $net] }
   }
 
   # Take a leaf of its own, beside the nearest leaf buffer whose parent has room, where no leaf with room is near
@@ -381,19 +399,23 @@ foreach item $eco_clocks {
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
     [$buffer findITerm [[$driver getMTerm] getName]] connect $leaf
-    lassign $here x y
+    lassign [iterm_centre $driver] x y
     place_on_fill $buffer $x $y
     dict set added ${prefix}clock_leaf_$leaf_buffers $buffer
     incr leaf_buffers
     dict set touched [[[[$driver getInst] findITerm A] getNet] getName] 1
     set best [list 0 $leaf]
     lappend new_leaves $leaf
+    dict set new_leaf_sites [$leaf getName] $here
     puts "ECO: new leaf buffer [$buffer getName] ([[$buffer getMaster] getName]) beside [[$driver getInst] getName]"
   }
   set net [lindex $best 1]
   [$inst findITerm CLK] connect $net
   dict set touched [$net getName] 1
-  puts [format "ECO: %s clocked from %s, driver %.0f um away" $name [$net getName] [expr {[lindex $best 0] / double($dbu)}]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set away [distance $here [iterm_centre $iterm]] }
+  }
+  puts [format "ECO: %s clocked from %s, driver %.0f um away" $name [$net getName] [expr {$away / double($dbu)}]]
 }
 
 # Stitch each new register into the scan chain of the nearest register of its clock, ahead of it. Launch
