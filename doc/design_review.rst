@@ -174,8 +174,9 @@ was read against the requirements by a reviewer who had no part in it, together 
 doc/interface.rst (Position link, Registers, Resets), doc/datasheet.rst, runs/05-position-link.rst,
 scripts/po_link_budget.py, constraints/func.sdc and a first build of the change (three delay cells on each data path,
 the reset at tap 3, the data paths ending in a small buffer). Rows E1 to E5 were found in the plan and fixed there;
-rows E6 to E11 were found in this reading. The last column names what covers each row in release 1.1 as built: two
-delay cells on each data path, the reset at tap 2, and every path ending in the same multiplexer and pad driver.
+rows E6 to E11 were found in this reading, and row E12 in the ECO's first release build. The last column names what
+covers each row in release 1.1 as built: two delay cells on each data path, the reset at tap 2, and every path
+ending in the same kind of multiplexers on the same select and the same pad driver.
 
 The reading's figures came from the kit's Liberty tables at the three corners with 5% OCV and are estimates. The
 figures given below as measured come from the board check on the ECO's routed database (runs/09-release-1.1.rst).
@@ -278,6 +279,23 @@ figures given below as measured come from the board check on the ECO's routed da
      - The test patch in eco/ adds PO_DELAY (three bits, reset 2, kept through PO_RST) to the model and to both vector
        generators, and adds the runs po_delay and cell_delay.test=po_delay of E5, E9 and E10.
      - bench spi, po_delay and cell_delay.test=po_delay on the patched copy (make eco1-bench)
+   * - E12
+     - The data multiplexers had their selects and unused inputs tied to constants. With those, the release's
+       synthesis of the patched RTL missed its clock estimate by 0.44 ns instead of 0.06 ns, left out all 240 clock
+       gates of release 1.0 (1,178 enable bits kept their multiplexers) and built the lane products anew (53,183
+       cells against 48,420). The ECO netlist keeps release 1.0's gates and products, so its proof against that
+       netlist ended undecided after 3,600 s, and sign-off's equiv had not ended after two and a half hours.
+       Synthesis of copies of the patched RTL showed that either data multiplexer with a tied select does this,
+       also with the constants from instantiated tie cells.
+     - serious
+     - The data multiplexers take the select of po_clk's, with all their inputs joined, so the data still pass two
+       delay cells at every setting and take the same multiplexer paths as po_clk. The constraints hold the
+       data multiplexers' selects at the reset setting too, and the probe asserts that the data into the line hold
+       still across each change of the select. Synthesis then keeps the 240 gates (48,451 cells, estimate 0.07 ns
+       short, as release 1.0's 0.06 ns). The joined inputs load the second data delay cell four times, which
+       moves the data about 0.2 ns later at the slow corner (see E6).
+     - equivalence proofs of the ECO netlist (make equivalence-eco1), sign-off's equiv, bench po_delay with the
+       fault data_at_select
 
 These cases showed no fault:
 

@@ -82,14 +82,16 @@ of up to 10 pF on each pin when the loads lie within 6 pF of each other. po_clk 
 reset.
 
 For boards whose loads differ by more, you move po_clk against the data with PO_DELAY. po_clk leaves the core
-through a line of eight taps, seven delay cells long, and a multiplexer, and each data and frame pin through a fixed
-delay equal to that of tap 2. SETTING 2 is the reset value. Each step up moves po_clk later against the data by one
+through a line of eight taps, seven delay cells long, and a multiplexer, and each data and frame pin through two
+delay cells, the delay of tap 2, and a multiplexer of the same kind on the same select with its inputs joined, so
+that the data and po_clk pass the same multiplexer paths at every setting. SETTING 2 is the reset value. Each step up moves po_clk later against the data by one
 delay cell (0.235 ns at the slow corner, 0.145 ns typical and 0.095 ns fast, measured on the layout), and each step
 down moves it earlier by the same. The table under "Board loads and PO_DELAY" in the datasheet gives the setting for
 your loads. The reset setting meets the window on boards whose loads lie within 4 pF of each other.
 
-The multiplexer's select loads from PO_DELAY only at the clk edge one period after po_clk falls, when every tap of
-the line is low, so a write never cuts or stretches a po_clk pulse and frames go on unchanged. Counted from the clk
+The multiplexers' select loads from PO_DELAY only at the clk edge one period after po_clk falls, when every tap of
+the line is low and the data in their lines hold still, so a write never cuts or stretches a po_clk pulse and
+frames go on unchanged. Counted from the clk
 edge at which PO_DELAY takes the write, the select follows within three clk periods, and the first rising edge of
 po_clk with the new delay leaves the pin within four. A write whose register edge is itself a select load edge is
 taken at the next one, three periods later. The high phase of po_clk never changes, but the low phase in which the

@@ -85,6 +85,9 @@ mux_high_stuck          u_mux_out.S held at 0                               Mult
                                                                             delay, pin offsets and low phase
 setting_twice           PO_DELAY changed again one cycle after a write      Following (changed before the select
                                                                             followed)
+data_at_select          Data into the delay line inverted for one cycle     Data at the select edge, the pin check
+                        at each change of the select                        of data moving without a po_clk edge,
+                                                                            the frame check (cell_delay run)
 ======================  ==================================================  ============================================
 
 The bounds of 3 and 4 cycles, the load edge case and the data offset failed in copies of the probe with each limit
@@ -119,6 +122,9 @@ Select value               At every falling clk edge the select equals PO_DELAY 
                            edge. It is 2 after rst_n, and PO_RST and the other soft resets leave it alone.
 Reset                      The select and PO_DELAY are both 2 while rst_n is low.
 Multiplexer pins           The select pins of u_mux_low, u_mux_high and u_mux_out show the select.
+Data at the select edge    The nine data bits into u_core.u_po_delay hold still across every change of the
+                           select, which the data multiplexers share with their inputs joined. Written as a
+                           concurrent assertion; it is the reason the constraints give for timing one setting.
 Following a write          After PO_DELAY changes at clk edge W, the select takes the new value 1 to 3 cycles
                            later, exactly 3 when W is itself a load edge. The first rising edge of po_clk with the
                            new delay is launched at most 4 cycles after W, with the multiplexers on the new value.

@@ -57,7 +57,7 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
 diff -ruN a/rtl/po_delay.sv b/rtl/po_delay.sv
 --- a/rtl/po_delay.sv
 +++ b/rtl/po_delay.sv
-@@ -0,0 +1,101 @@
+@@ -0,0 +1,103 @@
 +// Position link output delay
 +
 +module po_delay #(
@@ -120,7 +120,9 @@ diff -ruN a/rtl/po_delay.sv b/rtl/po_delay.sv
 +    .X (clk_out)
 +  );
 +
-+  // Delay each data and frame path through the same cells as tap 2 of po_clk
++  // Delay each data and frame path by two delay cells, the tap of the reset setting, and pass it through
++  // multiplexers like po_clk's on the same select, every input joined, so that data and po_clk take the same
++  // multiplexer arcs at every setting. Multiplexers with tied selects made synthesis leave out every clock gate.
 +  for (genvar i = 0; i < WIDTH; i++) begin : g_data
 +    logic [2:0] stage;
 +    logic       quarter;
@@ -136,19 +138,19 @@ diff -ruN a/rtl/po_delay.sv b/rtl/po_delay.sv
 +    end
 +
 +    sg13g2_mux4_1 u_mux (
-+      .A0 (1'b0),
-+      .A1 (1'b0),
++      .A0 (stage[2]),
++      .A1 (stage[2]),
 +      .A2 (stage[2]),
-+      .A3 (1'b0),
-+      .S0 (1'b0),
-+      .S1 (1'b1),
++      .A3 (stage[2]),
++      .S0 (sel[0]),
++      .S1 (sel[1]),
 +      .X  (quarter)
 +    );
 +
 +    sg13g2_mux2_1 u_mux_out (
 +      .A0 (quarter),
-+      .A1 (1'b0),
-+      .S  (1'b0),
++      .A1 (quarter),
++      .S  (sel[2]),
 +      .X  (half)
 +    );
 +

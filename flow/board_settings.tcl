@@ -63,27 +63,28 @@ if {[llength $data_ports] != 9} { error "Board settings: found [llength $data_po
 set_load [lindex $loads 0] $clock_port
 set_load [lindex $loads 0] $data_ports
 
-# Find the delay select pins
+# Find the delay select pins: bit 0 and bit 1 of the select drive S0 and S1 of both four-way multiplexers of
+# po_clk and of the nine data multiplexers, bit 2 the S pins of the two-way ones
 set select_names {
-  u_core.u_po_delay.u_mux_low/S0 u_core.u_po_delay.u_mux_high/S0
-  u_core.u_po_delay.u_mux_low/S1 u_core.u_po_delay.u_mux_high/S1
-  u_core.u_po_delay.u_mux_out/S
+  u_core.u_po_delay.u_mux_low/S0 1 0  u_core.u_po_delay.u_mux_high/S0 1 0  u_core.u_po_delay.g_data*.u_mux/S0 9 0
+  u_core.u_po_delay.u_mux_low/S1 1 1  u_core.u_po_delay.u_mux_high/S1 1 1  u_core.u_po_delay.g_data*.u_mux/S1 9 1
+  u_core.u_po_delay.u_mux_out/S 1 2   u_core.u_po_delay.g_data*.u_mux_out/S 9 2
 }
 set select_pins {}
 set absent {}
-foreach name $select_names {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    lappend absent $name
+foreach {name count bit} $select_names {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != $count} {
+    lappend absent "$name ([llength $pins] of $count)"
   } else {
-    lappend select_pins $pin
+    lappend select_pins $pins $bit
   }
 }
 if {$case_analysis && [llength $absent]} {
   error "Board settings: delay select pins missing from the layout: [join $absent {, }]"
 }
 if {!$case_analysis} {
-  puts "Board settings: case analysis on the delay select is off, [llength $absent] of 5 select pins missing"
+  puts "Board settings: case analysis on the delay select is off, [llength $absent] of 8 select pin groups missing"
 }
 
 # Read or estimate the parasitics
@@ -104,12 +105,10 @@ proc worst_slack {ports delay edge} {
 set figures {}
 set start [clock seconds]
 foreach setting $settings {
-  # Hold the select at this setting. Each bit drives the same pin of both four-way multiplexers.
+  # Hold the select at this setting, on the multiplexers of po_clk and of the data alike
   if {$case_analysis} {
-    set bits [list [expr {$setting & 1}] [expr {$setting & 1}] [expr {($setting >> 1) & 1}] \
-      [expr {($setting >> 1) & 1}] [expr {($setting >> 2) & 1}]]
-    foreach pin $select_pins bit $bits {
-      set_case_analysis $bit $pin
+    foreach {pins bit} $select_pins {
+      set_case_analysis [expr {($setting >> $bit) & 1}] $pins
     }
   }
 
@@ -140,8 +139,8 @@ foreach setting $settings {
     [tcl::mathfunc::min {*}$slacks] [expr {[clock seconds] - $start}]]
 
   if {$case_analysis} {
-    foreach pin $select_pins {
-      unset_case_analysis $pin
+    foreach {pins bit} $select_pins {
+      unset_case_analysis $pins
     }
   }
 }

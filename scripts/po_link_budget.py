@@ -305,15 +305,20 @@ class Line:
         stages.append((self.drive, self.pad_in[edge] + self.options.wire_pf))
         return stages
 
-    def data_stages(self, edge):
+    def data_stages(self, setting, edge):
+        """Cells from a data register to its pad input. The data multiplexers take the select of po_clk's, with
+        every input of a multiplexer joined, so the data pass the same multiplexer pins as po_clk."""
         wire = self.options.tap_wire_pf
         cells = self.options.data_cells
-        mux_pin = f"A{cells}"
-        stages = [(self.flop, (self.cell_in[edge] if cells else self.tap_mux_in[mux_pin][edge]) + wire)]
+        half = setting // (self.TAPS // 2)
+        mux_pin = f"A{setting % (self.TAPS // 2)}"
+        joined_mux = sum(self.tap_mux_in[pin][edge] for pin in self.tap_mux_in)
+        joined_out = sum(self.out_mux_in[pin][edge] for pin in self.out_mux_in)
+        stages = [(self.flop, (self.cell_in[edge] if cells else joined_mux) + wire)]
         for number in range(1, cells + 1):
-            stages.append((self.cell, (self.cell_in[edge] if number < cells else self.tap_mux_in[mux_pin][edge]) + wire))
-        stages.append((self.tap_mux[mux_pin], self.out_mux_in["A0"][edge] + wire))
-        stages.append((self.out_mux["A0"], self.drive_in[edge] + wire))
+            stages.append((self.cell, (self.cell_in[edge] if number < cells else joined_mux) + wire))
+        stages.append((self.tap_mux[mux_pin], joined_out + wire))
+        stages.append((self.out_mux[f"A{half}"], self.drive_in[edge] + wire))
         stages.append((self.drive, self.pad_in[edge] + self.options.wire_pf))
         return stages
 
@@ -334,15 +339,17 @@ class Line:
             for load in loads:
                 clock[setting, load] = delay + self.pad.delay["rise"](slew, load)
         data = {}
-        for edge in EDGES:
-            delay, slew = self.core(self.data_stages(edge), edge)
-            for load in loads:
-                data[edge, load] = delay + self.pad.delay[edge](slew, load)
+        for setting in settings:
+            for edge in EDGES:
+                delay, slew = self.core(self.data_stages(setting, edge), edge)
+                for load in loads:
+                    data[setting, edge, load] = delay + self.pad.delay[edge](slew, load)
         return clock, data
 
     def pad_inputs(self, settings):
         clock = {setting: self.core(self.clock_stages(setting, "rise"), "rise")[0] for setting in settings}
-        data = {edge: self.core(self.data_stages(edge), edge)[0] for edge in EDGES}
+        data = {(setting, edge): self.core(self.data_stages(setting, edge), edge)[0] for setting in settings
+                for edge in EDGES}
         return clock, data
 
 
@@ -360,7 +367,7 @@ def setting_slacks(line, constraints, settings, loads, branch_ns):
             for data_load in loads:
                 entry = {}
                 for edge in EDGES:
-                    data_arrival = branch_ns + data[edge, data_load]
+                    data_arrival = branch_ns + data[setting, edge, data_load]
                     entry[f"setup_{edge}"] = (after - constraints["setup_uncertainty"]
                                               - (late * data_arrival - early * clock_arrival))
                     entry[f"hold_{edge}"] = (before - constraints["hold_uncertainty"]
@@ -551,8 +558,8 @@ def delay_settings(options, constraints, lines_by_corner, say):
     loads = board_settings.load_list(options.loads[0], options.loads[1], options.load_step)
     say()
     say(f"PO_DELAY with {options.pad}: po_clk through {options.delay_cell} taps, {options.tap_mux} and "
-        f"{options.out_mux}, data through {options.data_cells} {options.delay_cell}, {options.tap_mux} "
-        f"(A{options.data_cells}) and {options.out_mux} (A0), each into {options.drive}; "
+        f"{options.out_mux}, data through {options.data_cells} {options.delay_cell}, and {options.tap_mux} and "
+        f"{options.out_mux} on the same select with their inputs joined, each into {options.drive}; "
         f"{options.tap_wire_pf:.3f} pF of wire on each inner node, {options.wire_pf:.3f} pF "
         f"into each pad")
 
@@ -566,7 +573,7 @@ def delay_settings(options, constraints, lines_by_corner, say):
         clock, data = line.pad_inputs(every)
         for setting in every:
             for edge in EDGES:
-                offsets[corner, setting, edge] = clock[setting] - data[edge]
+                offsets[corner, setting, edge] = clock[setting] - data[setting, edge]
     for setting in every:
         say(f"{setting:>7}" + "".join(f"{offsets[corner, setting, edge]:>12.3f}" for corner in lines_by_corner
                                       for edge in EDGES))

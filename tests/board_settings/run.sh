@@ -55,18 +55,18 @@ expect() {
 # Derivation from the Liberty tables, which also writes the model's figures for the check below
 expect budget 1 python3 scripts/po_link_budget.py --out "$OUT/budget.txt" --figures "$MODEL" -- \
   "^Boards \(po_clk load x lightest x heaviest data load\): 550, 550 with a setting, 0 without$" \
-  "^FAIL: setting 2 fails at the slow corner with po_clk 1 pF and data 7 pF" \
-  "^Budget: FAILED, 2 failures of PO_DELAY with settings 0..7"
+  "^FAIL: setting 2 fails at the slow corner with po_clk 1 pF and data 6 pF" \
+  "^Budget: FAILED, 5 failures of PO_DELAY with settings 0..7"
 
-expect budget_within_5pf 0 python3 scripts/po_link_budget.py --out "$OUT/budget_5pf.txt" --matched-pf 5 -- \
+expect budget_within_4pf 0 python3 scripts/po_link_budget.py --out "$OUT/budget_4pf.txt" --matched-pf 4 -- \
   "^Boards .*: 550, 550 with a setting, 0 without$" \
-  "^Wrote $OUT/budget_5pf.txt$"
+  "^Wrote $OUT/budget_4pf.txt$"
 
-expect budget_short_range 1 python3 scripts/po_link_budget.py --out "$OUT/budget_short.txt" --matched-pf 5 \
+expect budget_short_range 1 python3 scripts/po_link_budget.py --out "$OUT/budget_short.txt" --matched-pf 4 \
   --settings 2..4 -- \
-  "^FAIL: po_clk 8 pF has no setting for data 1..1," \
+  "^FAIL: po_clk 9 pF has no setting for data 1..1," \
   "^FAIL: po_clk 10 pF has no setting for data 1..1," \
-  "^Budget: FAILED, 3 failures of PO_DELAY with settings 2..4"
+  "^Budget: FAILED, 2 failures of PO_DELAY with settings 2..4"
 
 # The check on the model's figures
 check() {
@@ -74,17 +74,17 @@ check() {
 }
 
 expect model 1 check "$MODEL" -- \
-  "^FAIL: setting 2 fails at the slow corner with po_clk 1 pF and data 7 pF" \
-  "^Board settings: FAILED, 2 failures with settings 0..7$"
+  "^FAIL: setting 2 fails at the slow corner with po_clk 1 pF and data 6 pF" \
+  "^Board settings: FAILED, 5 failures with settings 0..7$"
 
-expect model_within_5pf 0 check "$MODEL" --matched-pf 5 -- \
-  "^Board settings: passed, every board has a setting in 0..7 and setting 2 meets every board within 5 pF$"
+expect model_within_4pf 0 check "$MODEL" --matched-pf 4 -- \
+  "^Board settings: passed, every board has a setting in 0..7 and setting 2 meets every board within 4 pF$"
 
-expect model_short_range 1 check "$MODEL" --matched-pf 5 --settings 2..4 -- \
-  "^FAIL: po_clk 8 pF has no setting for data 1..1," \
-  "^Board settings: FAILED, 3 failures with settings 2..4$"
+expect model_short_range 1 check "$MODEL" --matched-pf 4 --settings 2..4 -- \
+  "^FAIL: po_clk 9 pF has no setting for data 1..1," \
+  "^Board settings: FAILED, 2 failures with settings 2..4$"
 
-expect model_without_reset 1 check "$MODEL" --matched-pf 5 --settings 4..7 -- \
+expect model_without_reset 1 check "$MODEL" --matched-pf 4 --settings 4..7 -- \
   "^FAIL: the reset setting 2 lies outside the settings 4..7$"
 
 # Damaged figures files, each a copy of the model's with one fault
@@ -97,45 +97,45 @@ damage() {
 }
 
 damage missing rm
-expect missing 1 check "$OUT/missing" --matched-pf 5 -- \
+expect missing 1 check "$OUT/missing" --matched-pf 4 -- \
   "FAILED: $OUT/missing/board_settings_typ.txt: no figures file for the typ corner"
 
 damage cut sed -i '700,$d'
-expect cut 1 check "$OUT/cut" --matched-pf 5 -- \
+expect cut 1 check "$OUT/cut" --matched-pf 4 -- \
   "FAILED: $OUT/cut/board_settings_typ.txt: no end line, the run stopped early"
 
 damage short sed -i -e '/^figure 5 /d' -e 's/^end .*/end 700/'
-expect short 1 check "$OUT/short" --matched-pf 5 -- \
+expect short 1 check "$OUT/short" --matched-pf 4 -- \
   "FAILED: typ: 100 of 800 figures missing \(setting/po_clk pF/data pF: 5/1/1,"
 
 damage miscounted sed -i '/^figure 5 4 4 /d'
-expect miscounted 1 check "$OUT/miscounted" --matched-pf 5 -- \
+expect miscounted 1 check "$OUT/miscounted" --matched-pf 4 -- \
   "FAILED: $OUT/miscounted/board_settings_typ.txt: the end line counts 800 figures, the file has 799"
 
 damage garbled sed -i 's/^figure 2 3 3 \(.*\) \([^ ]*\)$/figure 2 3 3 \1 nan/'
-expect garbled 1 check "$OUT/garbled" --matched-pf 5 -- \
+expect garbled 1 check "$OUT/garbled" --matched-pf 4 -- \
   "FAILED: $OUT/garbled/board_settings_typ.txt:[0-9]+: slack is not a time in ns"
 
 damage unknown sed -i '3a Error: timer stopped'
-expect unknown 1 check "$OUT/unknown" --matched-pf 5 -- \
+expect unknown 1 check "$OUT/unknown" --matched-pf 4 -- \
   "FAILED: $OUT/unknown/board_settings_typ.txt:4: cannot read 'Error: timer stopped'"
 
 damage no_case_analysis sed -i 's/^case_analysis on/case_analysis off/'
-expect no_case_analysis 1 check "$OUT/no_case_analysis" --matched-pf 5 -- \
+expect no_case_analysis 1 check "$OUT/no_case_analysis" --matched-pf 4 -- \
   "written without case analysis on the delay select"
 
 damage wrong_corner sed -i 's/^corner typ/corner fast/'
-expect wrong_corner 1 check "$OUT/wrong_corner" --matched-pf 5 -- \
+expect wrong_corner 1 check "$OUT/wrong_corner" --matched-pf 4 -- \
   "figures of the fast corner, expected typ"
 
 # A setting that times like its neighbour, as when the case analysis did not reach the multiplexers
 damage same_setting sed -i -e '/^figure 4 /d' -e 's/^figure 3 \(.*\)/figure 3 \1\nfigure 4 \1/'
-expect same_setting 1 check "$OUT/same_setting" --matched-pf 5 -- \
+expect same_setting 1 check "$OUT/same_setting" --matched-pf 4 -- \
   "FAILED: typ: setting 4 does not move po_clk later than setting 3 at 1/1 pF"
 
 # A data load that never reached the timer
 damage same_load sed -i 's/^\(figure [0-9]* [0-9]*\) 10 \(.*\)/\1 10x \2/; s/^\(figure [0-9]* [0-9]*\) 1 \(.*\)/&\n\1 10 \2/; /^figure [0-9]* [0-9]* 10x /d'
-expect same_load 1 check "$OUT/same_load" --matched-pf 5 -- \
+expect same_load 1 check "$OUT/same_load" --matched-pf 4 -- \
   "FAILED: typ: setup slack at setting 0, po_clk 1 pF does not fall from 1 to 10 pF of data load"
 
 echo "$passed passed, $failed failed"
