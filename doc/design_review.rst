@@ -175,7 +175,7 @@ doc/interface.rst (Position link, Registers, Resets), doc/datasheet.rst, runs/05
 scripts/po_link_budget.py, constraints/func.sdc and a first build of the change (three delay cells on each data path,
 the reset at tap 3, the data paths ending in a small buffer). Rows E1 to E5 were found in the plan and fixed there;
 rows E6 to E11 were found in this reading, and row E12 in the ECO's first release build. The last column names what
-covers each row in release 1.1 as built: two delay cells on each data path, the reset at tap 2, and every path
+covers each row in release 1.1 as built: one delay cell on each data path, the reset at tap 2, and every path
 ending in the same kind of multiplexers on the same select and the same pad driver.
 
 The reading's figures came from the kit's Liberty tables at the three corners with 5% OCV and are estimates. The
@@ -230,10 +230,14 @@ figures given below as measured come from the board check on the ECO's routed da
        derated (5% of about 1.1 ns on each). The two 6 pF cases had 0.219 ns between them in release 1.0 (+0.065 ns
        setup at 1/7 pF, +0.154 ns hold at 7/1 pF), so no centring of the reset tap keeps both.
      - serious
-     - The reset moved to tap 2 and the data paths to two delay cells, which shortens both delays, and every path
-       ends in the same multiplexer and buffer. Measured on the layout, setting 2 still misses hold by 0.158 ns at
-       7/1 pF at the slow corner (setup +0.064 ns at 1/7 pF), so the reset setting serves boards whose loads lie
-       within 4 pF of each other (+0.065 ns), not 6 pF. Open, listed in signoff/pending as board_reset_6pf.
+     - Three attempts, each measured on the layout at the slow corner. (1) The reset moved to tap 2 and the data
+       paths to two delay cells, which shortens both delays: setting 2 missed hold by 0.158 ns at 7/1 pF, boards
+       within 4 pF met. (2) With the data multiplexers of E12 the data came later: setup -0.299 ns at 1/7 pF,
+       boards within 3 pF. (3) One delay cell on each data path, so that setting 2 puts po_clk one cell after the
+       data and the shorter data path takes less OCV: setup -0.094 ns at 1/7 pF and hold -0.073 ns at 7/1 pF, so
+       the reset setting serves boards whose loads lie within 5 pF of each other (+0.017 ns setup, +0.038 ns hold),
+       not 6 pF. The two 6 pF cases lack 0.167 ns between them, so no centring closes both. Open, listed in
+       signoff/pending as board_reset_6pf.
      - board check at the reset setting over the load grid, three corners, both data edges
    * - E7
      - The specification gave steps of 0.27, 0.18 and 0.13 ns at slow, typical and fast, the delay cell's falling
@@ -291,9 +295,10 @@ figures given below as measured come from the board check on the ECO's routed da
      - The data multiplexers take the select of po_clk's, with all their inputs joined, so the data still pass two
        delay cells at every setting and take the same multiplexer paths as po_clk. The constraints hold the
        data multiplexers' selects at the reset setting too, and the probe asserts that the data into the line hold
-       still across each change of the select. Synthesis then keeps the 240 gates (48,451 cells, estimate 0.07 ns
-       short, as release 1.0's 0.06 ns). The joined inputs load the second data delay cell four times, which
-       moves the data about 0.2 ns later at the slow corner (see E6).
+       still across each change of the select. Synthesis then keeps the 240 gates (48,472 cells, estimate 0.07 ns
+       short, as release 1.0's 0.06 ns). The joined inputs load the last data delay cell four times, which
+       moved the data about 0.2 ns later at the slow corner and left three boards of 1 to 10 pF without a setting
+       by up to 0.013 ns, until the data paths went to one delay cell (E6, attempt 3).
      - equivalence proofs of the ECO netlist (make equivalence-eco1), sign-off's equiv, bench po_delay with the
        fault data_at_select
 

@@ -82,12 +82,13 @@ of up to 10 pF on each pin when the loads lie within 6 pF of each other. po_clk 
 reset.
 
 For boards whose loads differ by more, you move po_clk against the data with PO_DELAY. po_clk leaves the core
-through a line of eight taps, seven delay cells long, and a multiplexer, and each data and frame pin through two
-delay cells, the delay of tap 2, and a multiplexer of the same kind on the same select with its inputs joined, so
-that the data and po_clk pass the same multiplexer paths at every setting. SETTING 2 is the reset value. Each step up moves po_clk later against the data by one
+through a line of eight taps, seven delay cells long, and a multiplexer, and each data and frame pin through one
+delay cell and a multiplexer of the same kind on the same select with its inputs joined, so that the data and po_clk
+pass the same multiplexer paths at every setting. SETTING 2 is the reset value; it puts po_clk one delay cell after
+the data, where the window's setup and hold margins are closest. Each step up moves po_clk later against the data by one
 delay cell (0.235 ns at the slow corner, 0.145 ns typical and 0.095 ns fast, measured on the layout), and each step
 down moves it earlier by the same. The table under "Board loads and PO_DELAY" in the datasheet gives the setting for
-your loads. The reset setting meets the window on boards whose loads lie within 4 pF of each other.
+your loads. The reset setting meets the window on boards whose loads lie within 5 pF of each other.
 
 The multiplexers' select loads from PO_DELAY only at the clk edge one period after po_clk falls, when every tap of
 the line is low and the data in their lines hold still, so a write never cuts or stretches a po_clk pulse and

@@ -57,7 +57,7 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
 diff -ruN a/rtl/po_delay.sv b/rtl/po_delay.sv
 --- a/rtl/po_delay.sv
 +++ b/rtl/po_delay.sv
-@@ -0,0 +1,103 @@
+@@ -0,0 +1,104 @@
 +// Position link output delay
 +
 +module po_delay #(
@@ -120,17 +120,18 @@ diff -ruN a/rtl/po_delay.sv b/rtl/po_delay.sv
 +    .X (clk_out)
 +  );
 +
-+  // Delay each data and frame path by two delay cells, the tap of the reset setting, and pass it through
-+  // multiplexers like po_clk's on the same select, every input joined, so that data and po_clk take the same
-+  // multiplexer arcs at every setting. Multiplexers with tied selects made synthesis leave out every clock gate.
++  // Delay each data and frame path by one delay cell, so that the reset setting (tap 2) puts po_clk one cell
++  // after the data, where the window's setup and hold slacks are closest, and pass it through multiplexers like
++  // po_clk's on the same select, every input joined, so that data and po_clk take the same multiplexer arcs at
++  // every setting. Multiplexers with tied selects made synthesis leave out every clock gate.
 +  for (genvar i = 0; i < WIDTH; i++) begin : g_data
-+    logic [2:0] stage;
++    logic [1:0] stage;
 +    logic       quarter;
 +    logic       half;
 +
 +    assign stage[0] = data_in[i];
 +
-+    for (genvar k = 1; k < 3; k++) begin : g_cell
++    for (genvar k = 1; k < 2; k++) begin : g_cell
 +      sg13g2_dlygate4sd1_1 u_cell (
 +        .A (stage[k-1]),
 +        .X (stage[k])
@@ -138,10 +139,10 @@ diff -ruN a/rtl/po_delay.sv b/rtl/po_delay.sv
 +    end
 +
 +    sg13g2_mux4_1 u_mux (
-+      .A0 (stage[2]),
-+      .A1 (stage[2]),
-+      .A2 (stage[2]),
-+      .A3 (stage[2]),
++      .A0 (stage[1]),
++      .A1 (stage[1]),
++      .A2 (stage[1]),
++      .A3 (stage[1]),
 +      .S0 (sel[0]),
 +      .S1 (sel[1]),
 +      .X  (quarter)

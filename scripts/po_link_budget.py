@@ -423,8 +423,8 @@ def main():
     parser.add_argument("--tap-mux", default="sg13g2_mux4_1", help="multiplexer of four taps, also on each data path")
     parser.add_argument("--out-mux", default="sg13g2_mux2_1", help="multiplexer of the two halves")
     parser.add_argument("--drive", default="sg13g2_buf_8", help="buffer that drives each pad, on po_clk and the data")
-    parser.add_argument("--data-cells", type=int, choices=range(4), default=2,
-                        help="delay cells on each data path, ahead of the multiplexer input of that number")
+    parser.add_argument("--data-cells", type=int, choices=range(4), default=1,
+                        help="delay cells on each data path, ahead of its multiplexers")
     parser.add_argument("--tap-wire-pf", type=float, default=0.005,
                         help="wire on each node of the line and the data paths, pF")
     parser.add_argument("--settings", type=board_settings.setting_list, default=list(range(8)),

@@ -55,8 +55,8 @@ expect() {
 # Derivation from the Liberty tables, which also writes the model's figures for the check below
 expect budget 1 python3 scripts/po_link_budget.py --out "$OUT/budget.txt" --figures "$MODEL" -- \
   "^Boards \(po_clk load x lightest x heaviest data load\): 550, 550 with a setting, 0 without$" \
-  "^FAIL: setting 2 fails at the slow corner with po_clk 1 pF and data 6 pF" \
-  "^Budget: FAILED, 5 failures of PO_DELAY with settings 0..7"
+  "^FAIL: setting 2 fails at the slow corner with po_clk 7 pF and data 1 pF" \
+  "^Budget: FAILED, 2 failures of PO_DELAY with settings 0..7"
 
 expect budget_within_4pf 0 python3 scripts/po_link_budget.py --out "$OUT/budget_4pf.txt" --matched-pf 4 -- \
   "^Boards .*: 550, 550 with a setting, 0 without$" \
@@ -66,7 +66,7 @@ expect budget_short_range 1 python3 scripts/po_link_budget.py --out "$OUT/budget
   --settings 2..4 -- \
   "^FAIL: po_clk 9 pF has no setting for data 1..1," \
   "^FAIL: po_clk 10 pF has no setting for data 1..1," \
-  "^Budget: FAILED, 2 failures of PO_DELAY with settings 2..4"
+  "^Budget: FAILED, 4 failures of PO_DELAY with settings 2..4"
 
 # The check on the model's figures
 check() {
@@ -74,15 +74,15 @@ check() {
 }
 
 expect model 1 check "$MODEL" -- \
-  "^FAIL: setting 2 fails at the slow corner with po_clk 1 pF and data 6 pF" \
-  "^Board settings: FAILED, 5 failures with settings 0..7$"
+  "^FAIL: setting 2 fails at the slow corner with po_clk 7 pF and data 1 pF" \
+  "^Board settings: FAILED, 2 failures with settings 0..7$"
 
 expect model_within_4pf 0 check "$MODEL" --matched-pf 4 -- \
   "^Board settings: passed, every board has a setting in 0..7 and setting 2 meets every board within 4 pF$"
 
 expect model_short_range 1 check "$MODEL" --matched-pf 4 --settings 2..4 -- \
   "^FAIL: po_clk 9 pF has no setting for data 1..1," \
-  "^Board settings: FAILED, 2 failures with settings 2..4$"
+  "^Board settings: FAILED, 4 failures with settings 2..4$"
 
 expect model_without_reset 1 check "$MODEL" --matched-pf 4 --settings 4..7 -- \
   "^FAIL: the reset setting 2 lies outside the settings 4..7$"
