@@ -5,8 +5,7 @@ include = "signoff/spc.limits.toml"
 name = "spc_eco1"
 design = "build/eco1/design.json"
 
-# The whole chip takes about an hour to check, past some tools' own time-outs, and the proof against the
-# resynthesised netlist, whose multipliers are built differently from release 1.0's, takes longer still
+# The whole chip takes about an hour to check, past some tools' own time-outs
 patience = 4
 
 [files]
