@@ -46,3 +46,21 @@ $(EQ_ECO_DIR)/synth_proof/passed: $(EQ_ECO_REFERENCE) $(EQ_SCRIPT) tools/eco.mk
 	$(EQ_RUN) $(foreach hold,$(EQ_HOLD),--hold $(hold)) --budget $(EQ_ECO_BUDGET) --name eco1_synth \
 	  --reference $(EQ_ECO_DIR)/rtl/spc_chip.v --netlist $(ECO_NETLIST) --stages $(ECO_SYNTH)/stages \
 	  --work $(EQ_ECO_DIR)/synth_proof --passed $@
+
+# A copy of the ECO netlist with one gate swapped ahead of PO_DELAY's register, which the host reads back, proved
+# against the same reference: the checker has to find the difference. The select register behind it only moves
+# edges, so a fault there leaves every output equal at zero delay and no proof can see it.
+EQ_ECO_MUTANT        = $(EQ_ECO_DIR)/mutant/spc_chip_func.v
+EQ_ECO_MUTANT_BUDGET ?= 1500
+
+.PHONY: equivalence-eco1-mutant
+equivalence-eco1-mutant: $(EQ_ECO_DIR)/mutant/caught
+
+$(EQ_ECO_MUTANT): $(EQ_ECO_NETLIST) tests/equivalence/mutate.py
+	mkdir -p $(dir $@)
+	python3 tests/equivalence/mutate.py $(EQ_ECO_NETLIST) -o $@ --flops '\u_core.u_csr.po_delay'
+
+$(EQ_ECO_DIR)/mutant/caught: $(EQ_ECO_REFERENCE) $(EQ_ECO_MUTANT) $(EQ_SCRIPT) tools/eco.mk
+	$(EQ_RUN) $(foreach hold,$(EQ_HOLD_PLACE),--hold $(hold)) --budget $(EQ_ECO_MUTANT_BUDGET) --expect-difference \
+	  --name eco1_mutant --reference $(EQ_ECO_REFERENCE) --netlist $(EQ_ECO_MUTANT) --stages $(ECO_SYNTH)/stages \
+	  --work $(EQ_ECO_DIR)/mutant/proof --passed $@
