@@ -59,9 +59,13 @@ def main():
         print(f"mutate: FAILED, no flop named {args.flops}* has a gate that can be mutated at its data pin")
         return 1
 
-    # Swap the two nets inside that one instance
+    # Swap the two nets inside that one instance. An escaped name ends at white space, so it keeps a space
+    # before the closing parenthesis.
+    def net(name):
+        return name + " " if name.startswith("\\") else name
+
     body = match.group(3)
-    swapped = PIN.sub(lambda pin: f".{pin.group(1)}({pins[second] if pin.group(1) == first else pins[first]})"
+    swapped = PIN.sub(lambda pin: f".{pin.group(1)}({net(pins[second] if pin.group(1) == first else pins[first])})"
                       if pin.group(1) in (first, second) else pin.group(0), body)
     mutated = text[:match.start(3)] + swapped + text[match.end(3):]
     changed = [line for old, line in zip(text.splitlines(), mutated.splitlines()) if old != line]
