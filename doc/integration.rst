@@ -28,12 +28,13 @@ Release 1.0 therefore asks you to keep the load on po_clk within 6 pF of the loa
 meets the window at that rule's edge by 0.065 ns on setup and 0.154 ns on hold at the slow corner
 (``runs/05-position-link.rst``).
 
-Release 1.1 adds PO_DELAY, which moves po_clk against the data in steps of 0.235 ns at the slow corner. Every
+Release 1.1 adds PO_DELAY, which moves po_clk against the data in steps of 0.225 ns at the slow corner. Every
 combination of loads from 1 to 10 pF on po_clk and on each data pin has a setting that meets the window at all three
 corners; ``doc/datasheet.rst`` (Board loads and PO_DELAY) and ``doc/pads.rst`` give the table. Write the setting
 for your board once after rst_n, before you rely on the link. Without a write, the reset setting meets boards whose
-loads lie within 4 pF of each other. A board built to release 1.0's 6 pF rule must write PO_DELAY, because the reset
-setting misses hold by 0.158 ns at the slow corner with 7 pF on po_clk and 1 pF on the data (``runs/09-release-1.1.rst``).
+loads lie within 5 pF of each other. A board built to release 1.0's 6 pF rule must write PO_DELAY, because at the
+slow corner the reset setting misses setup by 0.094 ns with 1 pF on po_clk and 7 pF on the data, and hold by
+0.073 ns the other way round (``runs/09-release-1.1.rst``).
 
 Clocking and resets
 -------------------

@@ -86,7 +86,7 @@ through a line of eight taps, seven delay cells long, and a multiplexer, and eac
 delay cell and a multiplexer of the same kind on the same select with its inputs joined, so that the data and po_clk
 pass the same multiplexer paths at every setting. SETTING 2 is the reset value; it puts po_clk one delay cell after
 the data, where the window's setup and hold margins are closest. Each step up moves po_clk later against the data by one
-delay cell (0.235 ns at the slow corner, 0.145 ns typical and 0.095 ns fast, measured on the layout), and each step
+delay cell (0.225 ns at the slow corner, 0.139 ns typical and 0.091 ns fast, measured on the layout), and each step
 down moves it earlier by the same. The table under "Board loads and PO_DELAY" in the datasheet gives the setting for
 your loads. The reset setting meets the window on boards whose loads lie within 5 pF of each other.
 
