@@ -353,6 +353,62 @@ proc drives_gate {net} {
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
+
+# A new load on a net that a pad drives joins the nearest net of release 1.0's buffer and inverter tree below the
+# pad that carries the pad's own polarity, so that the pad's core pin keeps its short wire and its slew
+proc buffer_tree {net {inverted 0}} {
+  global added
+  set nets {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [dict exists $added [[$iterm getInst] getName]]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^sg13g2_buf_} $master]} {
+      set out [[$iterm getInst] findITerm X]
+      set flip 0
+    } elseif {[regexp {^sg13g2_inv_} $master]} {
+      set out [[$iterm getInst] findITerm Y]
+      set flip 1
+    } else {
+      continue
+    }
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    set polarity [expr {$inverted ^ $flip}]
+    if {!$polarity} { lappend nets [$out getNet] }
+    lappend nets {*}[buffer_tree [$out getNet] $polarity]
+  }
+  return $nets
+}
+foreach net [$block getNets] {
+  set pad_pin ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_IOPad} [[[$iterm getInst] getMaster] getName]]} { set pad_pin $iterm }
+  }
+  if {$pad_pin eq ""} continue
+  set tree [buffer_tree $net]
+  if {![llength $tree]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![dict exists $added [[$iterm getInst] getName]]} continue
+    set here [iterm_centre $iterm]
+    set best ""
+    foreach branch $tree {
+      if {[leaf_load $branch] >= 8} continue
+      foreach other [$branch getITerms] {
+        if {[$other isOutputSignal]} { set cost [distance $here [iterm_centre $other]] }
+      }
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $branch] }
+    }
+    if {$best eq ""} { error "ECO: no buffer below [[$pad_pin getInst] getName] has room for [[$iterm getInst] getName]" }
+    set branch [lindex $best 1]
+    $iterm disconnect
+    $iterm connect $branch
+    dict set touched [$net getName] 1
+    dict set touched [$branch getName] 1
+    puts [format "ECO: %s/%s moved from %s's pin to %s, driver %.0f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [[$pad_pin getInst] getName] [$branch getName] [expr {[lindex $best 0] / double($dbu)}]]
+  }
+}
+
+# Hang the new registers
 set leaf_buffers 0
 set new_leaves {}
 set new_leaf_sites {}
