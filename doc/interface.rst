@@ -12,28 +12,28 @@ Ports
 All signal pads use 3.3 V I/O cells. Inputs are sg13g2_IOPadIn. The south and north outputs are
 sg13g2_IOPadOut16mA and the ten position-link outputs are sg13g2_IOPadOut30mA.
 
-============  =====  =====  ==========================================================
-Port          Dir    Side   Function
-============  =====  =====  ==========================================================
-clk           in     south  Core clock, 115 MHz (8.696 ns)
-rst_n         in     south  Chip reset, asynchronous, active low
-sync          in     south  Servo synchronisation, asynchronous, rising edge captured
-spi_sclk      in     south  SPI clock, mode 0, 25 MHz at most
-spi_cs_n      in     south  SPI chip select, active low
-spi_mosi      in     south  SPI data in
-spi_miso      out    south  SPI data out
-irq           out    south  Interrupt, active high level
-ph_data[7:0]  in     west   Phase link data, both edges of ph_clk
-ph_clk        in     west   Phase link forwarded clock, 50 MHz
-ph_frame      in     west   Phase link frame marker
-po_data[7:0]  out    east   Position link data
-po_clk        out    east   Position link forwarded clock, clk divided by 3
-po_frame      out    east   Position link frame marker
-test_mode     in     north  Test mode, 0 in normal operation
-scan_en       in     north  Scan shift enable, 0 in normal operation
-scan_in[2:0]  in     north  Scan chain inputs
-scan_out[2:0] out    north  Scan chain outputs
-============  =====  =====  ==========================================================
+=============  =====  =====  ==========================================================
+Port           Dir    Side   Function
+=============  =====  =====  ==========================================================
+clk            in     south  Core clock, 115 MHz (8.696 ns)
+rst_n          in     south  Chip reset, asynchronous, active low
+sync           in     south  Servo synchronisation, asynchronous, rising edge captured
+spi_sclk       in     south  SPI clock, mode 0, 25 MHz at most
+spi_cs_n       in     south  SPI chip select, active low
+spi_mosi       in     south  SPI data in
+spi_miso       out    south  SPI data out
+irq            out    south  Interrupt, active high level
+ph_data[7:0]   in     west   Phase link data, both edges of ph_clk
+ph_clk         in     west   Phase link forwarded clock, 50 MHz
+ph_frame       in     west   Phase link frame marker
+po_data[7:0]   out    east   Position link data
+po_clk         out    east   Position link forwarded clock, clk divided by 3
+po_frame       out    east   Position link frame marker
+test_mode      in     north  Test mode, 0 in normal operation
+scan_en        in     north  Scan shift enable, 0 in normal operation
+scan_in[2:0]   in     north  Scan chain inputs
+scan_out[2:0]  out    north  Scan chain outputs
+=============  =====  =====  ==========================================================
 
 Hold test_mode and scan_en low in normal operation.
 
