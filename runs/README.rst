@@ -26,5 +26,8 @@ make signoff, fill    sign-off, FAIL         0.000   0.000   +0.034  0 (367)   0
 release 1.0, a379e40  sign-off, OPEN         0.000   0.000   +0.034  0 (367)   0       1,215,557   ``08-release.rst``
 release 1.0, bars     sign-off, FAIL         0.000   0.000   +0.034  0 (367)   0       1,215,557   ``08-release.rst``
 release 1.0, 60d47c9  sign-off, OPEN         0.000   0.000   +0.034  0 (367)   0       1,215,557   ``09-release-1.1.rst``
-release 1.1 ECO       sign-off, unfinished   0.000   0.000   +0.032  0         n/a     1,218,399   ``09-release-1.1.rst``
+ECO of 60d47c9        sign-off, unfinished   0.000   0.000   +0.032  0         n/a     1,218,399   ``09-release-1.1.rst``
+release 1.0, c7c1d96  sign-off, OPEN         0.000   0.000   +0.034  0 (367)   0       1,215,557   ``09-release-1.1.rst``
+ECO of c7c1d96        sign-off, FAIL         0.000   0.000   +0.032  0         n/a     1,218,150   ``09-release-1.1.rst``
+release 1.1, f251cf5  sign-off, OPEN         0.000   0.000   +0.032  0         0       1,218,150   ``09-release-1.1.rst``
 ====================  =====================  ======  ======  ======  ========  ======  ==========  ==========================

@@ -21,3 +21,25 @@ spc,setup_slack_ns,0
 spc,synth_cells,48391
 spc,timed_endpoints,40061
 spc,wire_length_um,5.13552e+06
+spc_eco1,bench_full_end_ns,749497
+spc_eco1,bench_full_start_ns,625173
+spc_eco1,bench_idle_end_ns,771497
+spc_eco1,bench_idle_start_ns,751497
+spc_eco1,bench_latency_cycles,757
+spc_eco1,bench_solution_capacity_cycles,874
+spc_eco1,bench_solution_interval_cycles,1150
+spc_eco1,bench_solution_interval_max_cycles,1152
+spc_eco1,cell_area_um2,1.21815e+06
+spc_eco1,core_area_um2,3.17809e+06
+spc_eco1,die_area_um2,6.27502e+06
+spc_eco1,excepted_endpoints,4869
+spc_eco1,exceptions,34
+spc_eco1,hold_slack_ns,0.032061
+spc_eco1,max_delays_ns,26
+spc_eco1,multicycles,-1
+spc_eco1,period_ns,8.696
+spc_eco1,power_mw,14.4253
+spc_eco1,setup_slack_ns,0
+spc_eco1,synth_cells,48443
+spc_eco1,timed_endpoints,40104
+spc_eco1,wire_length_um,5.16308e+06
