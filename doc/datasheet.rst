@@ -8,9 +8,9 @@ on a second link at a third of the core clock. An SPI port loads the mirror prof
 The die is 2,505 um square with 56 pads (14 a side, 20 of them supply) and nine SRAMs.
 
 This sheet describes release 1.1, which adds PO_DELAY to release 1.0 as a functional ECO. Every figure below comes
-from release 1.1's run (``runs/09-release-1.1.rst``): ``make signoff`` from a clean checkout, the ``signoff``
-command's report on the ECO layout (configuration spc_eco1), and the project's own checks of the same layout
-(``make eco1-checks``). Power figures use the typical corner, at which the SRAMs have their own models.
+from release 1.1's runs of commit f251cf5 (``runs/09-release-1.1.rst``): the ECO built from a clean checkout, the
+``signoff`` command's report on the ECO layout (configuration spc_eco1), and the project's own checks of the same
+layout (``make eco1-checks``). Power figures use the typical corner, at which the SRAMs have their own models.
 
 Clocks and modes
 ----------------
@@ -25,7 +25,7 @@ po_clk     clk / 3      none         Forwarded with the position link's data
 =========  ===========  ===========  ============================================================
 
 Functional mode has ``test_mode`` and ``scan_en`` low. Shift mode has both high and runs three scan chains of
-2,776 to 2,777 flops on clk.
+2,776 to 2,784 flops on clk.
 
 Targets
 -------
@@ -34,25 +34,25 @@ Targets
 Target                                      Limit                 Measured                                  Corner
 ==========================================  ====================  ========================================  ==========
 Setup, 5% OCV, both modes                   slack >= 0            0.000 ns (latch ends borrow)              slow
-Hold, both modes                            slack >= 0            +0.032 ns (shift), +0.078 ns (func)       fast
-Hold, both modes                            slack >= 0            +0.138 ns (shift), +0.205 ns (func)       slow
+Hold, both modes                            slack >= 0            +0.032 ns (shift), +0.079 ns (func)       fast
+Hold, both modes                            slack >= 0            +0.141 ns (shift), +0.205 ns (func)       slow
 Input edges 0.12 to 3.0 ns                  timing at both ends   met                                       all
 Core outline square, start utilisation      within 10%, 52%       1,781.3 x 1,784.2 um, 51.7%               n/a
 Die area (outline of the frozen RTL)        6,280,000 um2         6,275,025 um2                             n/a
 Signal routing on Metal1 to Metal5          no wire above         none above Metal5 (own check)             n/a
-Static IR drop per rail                     3%                    0.11% VDD, 0.10% VSS                      typical
-Insertion delay from the CLK pad            3.5 ns                2.341 ns, 1.050 ns                        slow, fast
-Skew over flops and SRAM clock pins         0.6 ns                0.397 ns, 0.189 ns                        slow, fast
+Static IR drop per rail                     3%                    0.12% VDD, 0.10% VSS                      typical
+Insertion delay from the CLK pad            3.5 ns                2.361 ns, 1.049 ns                        slow, fast
+Skew over flops and SRAM clock pins         0.6 ns                0.417 ns, 0.189 ns                        slow, fast
 Hold buffers                                8% of cell area       1.17%                                     n/a
-Idle standard-cell power against full load  15%                   13.2%                                     typical
+Idle standard-cell power against full load  15%                   13.4%                                     typical
 Latency, last phase word to position word   1,000 cycles          757 cycles                                bench
 Solution interval at 100 kHz                1,150 cycles          1,150 cycles (capacity 874)               bench
-Position link window, equal 10 pF loads     +-1.5 ns at the pins  +0.551 ns setup, +0.535 ns hold           slow
+Position link window, equal 10 pF loads     +-1.5 ns at the pins  +0.604 ns setup, +0.493 ns hold           slow
 Position link window, any loads to 10 pF    +-1.5 ns at the pins  met with a PO_DELAY setting (table)       all three
-Position link at reset, loads within 6 pF   +-1.5 ns at the pins  not met: -0.158 ns hold at 7/1 pF         slow
-Position link at reset, loads within 4 pF   +-1.5 ns at the pins  met (+0.065 ns hold at 5/1 pF)            all three
-DRC with seal ring and fill                 no marker             not finished (1.0: no marker)             n/a
-LVS                                         clean                 not finished (1.0: 25 of 25 items)        n/a
+Position link at reset, loads within 6 pF   +-1.5 ns at the pins  not met: -0.094 ns setup at 1/7 pF        slow
+Position link at reset, loads within 5 pF   +-1.5 ns at the pins  met (+0.017 ns setup at 1/6 pF)           all three
+DRC with seal ring and fill                 no marker             3 of 3 items pass, no marker              n/a
+LVS                                         clean                 25 of 25 items pass                       n/a
 ==========================================  ====================  ========================================  ==========
 
 Power and area
@@ -61,14 +61,14 @@ Power and area
 ==============================================  ==========================
 Figure                                          Value
 ==============================================  ==========================
-Full load, standard cells                       19.13 mW
+Full load, standard cells                       19.18 mW
 Full load, SRAMs and pads                       0.12 mW and 7.32 mW
-Idle (links idle, SPI quiet), standard cells    2.53 mW
-Sign-off's power over the testbench run         14.26 mW (release 1.0; the ECO's item passed, see the record)
-Standard cells, layout (fill left out)          61,388 (release 1.0: 61,167)
-Standard-cell area, placed and routed           1,218,399 um2 (own check)
-Core utilisation after routing                  59.9% (release 1.0, sign-off's utilisation_pct: cells and memories over the core)
-ECO: cells added, removed, moved                288, 67, 0 (own count of the two DEFs)
+Idle (links idle, SPI quiet), standard cells    2.58 mW
+Sign-off's power over the testbench run         14.43 mW
+Placed cells, sign-off's count                  61,356
+Standard-cell area, placed and routed           1,218,150 um2 (own check)
+Core utilisation after routing                  60.0% (sign-off's utilisation_pct: cells and memories over the core)
+ECO: cells added, removed, moved                256, 67, 0 (the ECO stage's count; sign-off's frozen check passed)
 ==============================================  ==========================
 
 Full-load and idle power come from the testbench's workload run on the final netlist, in its full-load and idle
@@ -86,28 +86,31 @@ tables, which start at 2 pF, and are extrapolated.
 ::
 
     po_clk     1*      2      3      4      5      6      7      8      9     10
-        1*    0-4    0-5    0-5    1-6    1-6    2-6    2-7    3-7    3-7    4-7
-         2    0-3    0-4    0-4    0-5    1-5    1-6    2-6    2-7    3-7    3-7
-         3    0-3    0-3    0-4    0-4    0-5    1-5    1-5    2-6    2-6    2-7
-         4    0-2    0-3    0-3    0-4    0-4    0-5    1-5    1-5    1-6    2-6
-         5    0-2    0-2    0-3    0-3    0-4    0-4    0-4    1-5    1-5    1-5
-         6    0-1    0-2    0-2    0-3    0-3    0-4    0-4    0-4    1-5    1-5
-         7    0-1    0-1    0-2    0-3    0-3    0-3    0-4    0-4    0-4    1-5
-         8    0-1    0-1    0-2    0-2    0-3    0-3    0-3    0-3    0-4    0-4
-         9      0    0-1    0-1    0-2    0-2    0-2    0-3    0-3    0-3    0-4
-        10      0      0    0-1    0-1    0-2    0-2    0-2    0-3    0-3    0-3
+        1*    0-4    0-5    1-5    1-6    2-6    2-7    3-7    3-7    4-7    4-7
+         2    0-4    0-4    0-5    1-5    1-6    2-6    2-6    3-7    3-7    4-7
+         3    0-3    0-4    0-4    0-5    1-5    1-5    2-6    2-6    3-6    3-7
+         4    0-3    0-3    0-4    0-4    0-4    1-5    1-5    2-5    2-6    3-6
+         5    0-2    0-3    0-3    0-3    0-4    0-4    0-5    1-5    2-5    2-6
+         6    0-2    0-2    0-3    0-3    0-3    0-4    0-4    1-4    1-5    2-5
+         7    0-1    0-2    0-2    0-3    0-3    0-3    0-4    0-4    1-4    1-5
+         8    0-1    0-1    0-2    0-2    0-3    0-3    0-3    0-4    0-4    1-4
+         9      0    0-1    0-1    0-2    0-2    0-3    0-3    0-3    0-3    0-4
+        10      0      0    0-1    0-1    0-2    0-2    0-3    0-3    0-3    0-3
 
-Every combination of 1 to 10 pF has a setting. The tightest is 10 pF on po_clk with 1 pF on a data pin, which only
-setting 0 meets (+0.055 ns hold at the slow corner). Each step moves po_clk by 0.235 ns at the slow corner, 0.145 ns
-typical and 0.095 ns fast. The reset setting, 2, meets every board whose loads lie within 4 pF of each other
-(+0.065 ns hold at the slow corner, 5/1 pF). Boards built to release 1.0's rule of 6 pF must write PO_DELAY: with 7 pF
-on po_clk and 1 pF on the data, setting 2 misses hold by 0.158 ns at the slow corner.
+Every combination of 1 to 10 pF has a setting; on the 10 by 10 grid of po_clk and the lightest and heaviest data
+loads, the tightest board is 6 pF on po_clk with data pins from 1 to 10 pF (setting 2, +0.038 ns hold at the slow
+corner), and 10 pF on po_clk with 1 pF on a data pin takes setting 0 (+0.074 ns). Each step moves po_clk by 0.225 ns
+at the slow corner, 0.139 ns typical and 0.091 ns fast. The reset setting, 2, meets every board whose loads lie
+within 5 pF of each other (+0.017 ns setup at 1/6 pF, +0.038 ns hold at 6/1 pF, slow corner). Boards built to
+release 1.0's rule of 6 pF must write PO_DELAY: setting 2 misses setup by 0.094 ns with 1 pF on po_clk and 7 pF on
+the data, and hold by 0.073 ns the other way round, at the slow corner.
 
 Not met
 -------
 
-- Without a write of PO_DELAY, the position link's window is met only where the loads lie within 4 pF of each
-  other. A board built to release 1.0's rule of 6 pF must write the setting from the table: with 7 pF on po_clk and
-  1 pF on the data, the reset setting misses hold by 0.158 ns at the slow corner.
+- Without a write of PO_DELAY, the position link's window is met only where the loads lie within 5 pF of each
+  other. A board built to release 1.0's rule of 6 pF must write the setting from the table: the reset setting
+  misses setup by 0.094 ns with 1 pF on po_clk and 7 pF on the data, and hold by 0.073 ns with 7 pF on po_clk and
+  1 pF on the data, at the slow corner.
 - Sign-off's ``routing.top_layer`` item counts the bond pads' TopMetal2 openings as routing and reads 36 nets above
   Metal5. No signal or clock wire lies above Metal5, which the project's own check of the routed DEF shows.
