@@ -194,7 +194,8 @@ item passed with 205 of 26,548 compare points (products in the solver lanes) res
 Sign-off's ``equiv`` compared the ECO netlist register by register with the patched RTL's synthesised netlist and
 passed. Its ``frozen`` check passed 6 of 6 items with the 67 listed exceptions (release 1.0's launch and centring
 buffers and the old read multiplexer of register bits 0 to 2); the ECO stage counted 256 cells added, 67 removed
-and none moved, and took out 474 fill cells where new cells stand. The slack figures of the ECO layout: setup
+and none moved, and took out 474 fill cells where new cells stand. The slack figures of the ECO layout, from ``signoff run
+signoff/spc_eco1.toml --only slack -v`` on the development build of the same DEF: setup
 0.000 ns (latch ends borrow); hold +0.032 ns at the fast corner in shift mode and +0.079 ns in functional mode,
 +0.141 and +0.205 ns at the slow corner. IR drop 0.12% on VDD and 0.10% on VSS.
 
