@@ -85,12 +85,13 @@ $(CHECK_ACTIVITY) &: $(CHECK_NETLIST) tb/spc_tb.sv tests/cases/bench/workload.ve
     scripts/activity_main.cpp scripts/saif_window.py
 	ACTIVITY_THREADS=$(CHECK_THREADS) bash tools/workload_activity.sh $(CHECK_NETLIST) $(CHECKS_DIR)/activity
 
-check-power: $(CHECK_ACTIVITY) flow/power_report.tcl flow/stage_parasitics.tcl
+check-power: $(CHECK_ACTIVITY) flow/power_report.tcl flow/stage_parasitics.tcl flow/supply_drop.tcl
 	@status=0; for window in full idle; do \
 	  $(CHECK_ENV) POWER_WINDOW=$$window POWER_ODB=$(CHECK_ODB) POWER_SPEF=$(CHECK_SPEF) \
 	    POWER_SAIF=$(CHECKS_DIR)/activity/saif/$$window.saif POWER_FIGURES=$(CHECKS_DIR)/power_$$window.txt \
+	    POWER_DROP_DIR=$(CHECKS_DIR)/drop_$$window \
 	    $(CHECK_LAYOUT) flow/power_report.tcl > $(CHECKS_DIR)/power_$$window.log 2>&1 || status=1; \
-	  grep -E "^Power: (.* window|.*annotated)|Error" $(CHECKS_DIR)/power_$$window.log; \
+	  grep -E "^Power: (.* window|.*annotated)|^Drop: |Error" $(CHECKS_DIR)/power_$$window.log; \
 	done; exit $$status
 
 # Board cases of both links at both corners
