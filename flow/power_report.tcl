@@ -70,6 +70,15 @@ dict for {group values} $groups {
   puts $file [format "%s_mw %.6f" [string tolower $group] [expr {[lindex $values 3] * 1e3}]]
 }
 puts $file [format "standard_cell_mw %.6f" [expr {$standard * 1e3}]]
+
+# Static drop of both supplies at this window's power, where asked
+if {[info exists ::env(POWER_DROP_DIR)] && $::env(POWER_DROP_DIR) ne ""} {
+  source $root/flow/supply_drop.tcl
+  foreach {net_name volts} {VDD 1.2 VSS 0.0} {
+    set drop [supply_drop $net_name $volts $::env(POWER_DROP_DIR)]
+    puts $file [format "%s_drop_mv %.4f" [string tolower $net_name] [expr {$drop * 1e3}]]
+  }
+}
 close $file
 puts [format "Power: %s window, standard cells %.3f mW, macros %.3f mW, pads %.3f mW, total %.3f mW" $window \
   [expr {$standard * 1e3}] [expr {[lindex [dict get $groups Macro] 3] * 1e3}] \
