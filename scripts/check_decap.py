@@ -69,8 +69,8 @@ def main():
         print(f"decap: {master}: {number} cells, {number * value:.1f} pF")
     cells = sum(masters.get(master, 0) for master in capacitance)
     if total < args.target_pf - 1e-6:
-        fail(f"{cells} decap cells, {total:.1f} pF, under the target of {args.target_pf:.0f} pF")
-    print(f"decap: passed, {cells} decap cells, {total:.1f} pF (target {args.target_pf:.0f} pF)")
+        fail(f"{cells} decap cells, {total:.1f} pF, under the target of {args.target_pf:g} pF")
+    print(f"decap: passed, {cells} decap cells, {total:.1f} pF (target {args.target_pf:g} pF)")
 
 
 if __name__ == "__main__":

@@ -289,7 +289,8 @@ def clear(shapes, index, spacing):
     for shape in shapes:
         grown = (shape[0] - spacing, shape[1] - spacing, shape[2] + spacing, shape[3] + spacing)
         for other in index.near(grown):
-            if distance(shape, other) < spacing - 1e-9:
+            gap = distance(shape, other)
+            if gap < spacing - 1e-9 or gap <= 0.0:
                 return other
     return None
 
@@ -347,6 +348,7 @@ def main():
     parser.add_argument("--target-pf", type=float, required=True)
     parser.add_argument("--spacing", type=float, default=0.22,
                         help="clearance in um to routed Metal1 (the kit's Metal1 spacing at a long parallel run)")
+    parser.add_argument("--drop-bucket", type=float, default=20.0, help="side in um of the squares the drop is averaged on")
     parser.add_argument("--prefix", default="eco2_decap_")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--cells", required=True, help="list of the decap cells placed")
@@ -458,7 +460,7 @@ def main():
             drop_paths.append((path, float(volts)))
         if not drop_paths:
             fail("the target needs further sites and no drop map is given")
-        bucket = 20.0
+        bucket = args.drop_bucket
         drop = read_drop(drop_paths, bucket)
         pieces = []
         for y, row_runs in runs.items():

@@ -40,6 +40,7 @@ step top-layer-check bash tests/top_layer/run.sh
 step scan-order-check bash tests/scan_order/run.sh
 step board-settings-check bash tests/board_settings/run.sh
 step pad-list-check bash tests/pads/run.sh
+step decap-check bash tests/decap/run.sh
 
 # Bench, mutants and coverage of the RTL
 step function verdict build/ci_function.log signoff run signoff/spc.toml --only lock,design,bench,coverage,mutants \
