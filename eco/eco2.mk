@@ -28,7 +28,7 @@ eco2: $(ECO2_GDS) $(ECO2_BUILD)/route.png $(ECO2_DIR)/decap.png
 
 # Each step is redone when the content of its committed inputs changes (flow/flow.mk)
 STAMP_eco2_earlier = flow/decap_cells.tcl
-STAMP_eco2_drop    = flow/grid_drop.tcl
+STAMP_eco2_drop    = flow/grid_drop.tcl flow/supply_drop.tcl
 STAMP_eco2_sites   = scripts/decap_sites.py
 STAMP_eco2         = flow/eco2.tcl flow/config.mk
 STAMP_eco2_gds     = flow/fill.py
@@ -54,7 +54,7 @@ $(ECO2_SITES)/earlier.txt: $(RESULTS)/5_2_drt.odb $(call eco2_stamp,eco2_earlier
 $(ECO2_SITES)/drop/VDD.csv $(ECO2_SITES)/drop/VSS.csv &: $(ECO_RESULTS)/6_final.odb $(call eco2_stamp,eco2_drop)
 	mkdir -p $(ECO2_SITES)/drop
 	FLOW_ODB=$(ECO_RESULTS)/6_final.odb FLOW_SDC=$(ECO_RESULTS)/6_final.sdc \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 DROP_DIR=$(ECO2_SITES)/drop \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 DROP_DIR=$(ECO2_SITES)/drop SPC_ROOT=$(SPC_ROOT) \
 	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit flow/grid_drop.tcl > $(ECO2_SITES)/drop.log 2>&1 \
 	  || { tail -20 $(ECO2_SITES)/drop.log; exit 1; }
 	grep -E "^Drop:|Worstcase IR drop" $(ECO2_SITES)/drop.log
@@ -146,3 +146,24 @@ include tools/eco2.mk
 .PHONY: check-decap
 check-decap: $(CHECKS_DIR)/stage/stage.def scripts/check_decap.py
 	python3 scripts/check_decap.py $(CHECKS_DIR)/stage/stage.def --cells "$(DECAP_CELLS)" --target-pf $(DECAP_TARGET_PF)
+
+# Estimate of the supply droop over one full-load cycle without and with the decap, on the decap layout's netlist
+# and wires and the full-load power of eco2-checks (scripts/droop_estimate.py says what it leaves out)
+ECO2_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+            $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+            $(foreach name,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(name)_typ_1p20V_25C.lib)
+ECO2_PERIOD_NS := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"][0])')
+
+.PHONY: eco2-droop
+eco2-droop: $(ECO2_DIR)/droop.txt
+
+$(ECO2_DIR)/droop.txt: $(ECO2_RESULTS)/6_final.def $(ECO2_DIR)/checks/power_full.txt scripts/droop_estimate.py \
+    scripts/check_decap.py
+	pf=$$(python3 scripts/check_decap.py $(ECO2_RESULTS)/6_final.def --cells "$(DECAP_CELLS)" --target-pf 0 \
+	  | sed -nE 's/^decap: passed, [0-9]+ decap cells, ([0-9.]+) pF.*/\1/p'); [ -n "$$pf" ] || exit 1; \
+	python3 scripts/droop_estimate.py $(foreach lib,$(ECO2_LIBS),--liberty $(lib)) \
+	  --netlist $(ECO2_RESULTS)/6_final.v --spef $(ECO2_RESULTS)/6_final.spef \
+	  --power $(ECO2_DIR)/checks/power_full.txt --decap-pf 0 --decap-pf $$pf --period-ns $(ECO2_PERIOD_NS) > $@.part
+	mv $@.part $@
+	cat $@
