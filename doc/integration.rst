@@ -6,6 +6,11 @@ constraints of the routed design. ``make signoff`` rebuilds all of them from a c
 the GDS as ``spc_chip.gds`` and the routed views under ``results/ihp-sg13g2/spc/base`` (``6_final.v``, ``6_final.def``,
 ``6_final.spef``, ``6_final.sdc``). The die is 2,505 um square with 56 pads, 14 on each side.
 
+Release 1.2, the layout to manufacture, is release 1.1's chip with 1,200 pF of decap between VDD and VSS in place
+of fill cells; its function, netlist, pins and timing are release 1.1's. ``make signoff`` writes its GDS to
+``build/eco2/flow/spc_chip.gds`` and its routed views to ``build/eco2/flow/results/ihp-sg13g2/spc/base``, and
+``make eco2-views`` collects its hand-off views into ``build/eco2/views`` (release 1.1's are under ``build/eco1``).
+
 Pad list
 --------
 
@@ -62,9 +67,12 @@ File                             Use                                            
                                  the 56 bond pads as ports on TopMetal2. Every routing
                                  layer is blocked over the whole die.
 ``spc_chip.v``                   Netlist without supply pins, for simulation and        none
-                                 timing
+                                 timing; fill, decap, pad fillers and corners left out
 ``spc_chip_pg.v``                Netlist with the supply pins IOVDD, IOVSS, VDD and     none
-                                 VSS, for LVS and power-aware simulation
+                                 VSS, for LVS and power-aware simulation. From release
+                                 1.2 it holds the 36,138 decap cells, which carry
+                                 devices between VDD and VSS; fill, pad fillers and
+                                 corners are left out.
 ``spc_chip_<corner>.spef``       Parasitics of the routed nets                          each corner
 ``spc_chip_<corner>.lib``        Timing model of the chip as one cell                   each corner, functional
                                                                                         mode
