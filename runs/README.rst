@@ -30,4 +30,5 @@ ECO of 60d47c9        sign-off, unfinished   0.000   0.000   +0.032  0         n
 release 1.0, c7c1d96  sign-off, OPEN         0.000   0.000   +0.034  0 (367)   0       1,215,557   ``09-release-1.1.rst``
 ECO of c7c1d96        sign-off, FAIL         0.000   0.000   +0.032  0         n/a     1,218,150   ``09-release-1.1.rst``
 release 1.1, f251cf5  sign-off, OPEN         0.000   0.000   +0.032  0         0       1,218,150   ``09-release-1.1.rst``
+release 1.2, 993c4e4  sign-off, OPEN         0.000   0.000   +0.032  0         0       1,218,150   ``10-release-1.2.rst``
 ====================  =====================  ======  ======  ======  ========  ======  ==========  ==========================

@@ -43,3 +43,25 @@ spc_eco1,setup_slack_ns,0
 spc_eco1,synth_cells,48443
 spc_eco1,timed_endpoints,40104
 spc_eco1,wire_length_um,5.16308e+06
+spc_eco2,bench_full_end_ns,749497
+spc_eco2,bench_full_start_ns,625173
+spc_eco2,bench_idle_end_ns,771497
+spc_eco2,bench_idle_start_ns,751497
+spc_eco2,bench_latency_cycles,757
+spc_eco2,bench_solution_capacity_cycles,874
+spc_eco2,bench_solution_interval_cycles,1150
+spc_eco2,bench_solution_interval_max_cycles,1152
+spc_eco2,cell_area_um2,1.21815e+06
+spc_eco2,core_area_um2,3.17809e+06
+spc_eco2,die_area_um2,6.27502e+06
+spc_eco2,excepted_endpoints,4869
+spc_eco2,exceptions,34
+spc_eco2,hold_slack_ns,0.032061
+spc_eco2,max_delays_ns,26
+spc_eco2,multicycles,-1
+spc_eco2,period_ns,8.696
+spc_eco2,power_mw,14.452
+spc_eco2,setup_slack_ns,0
+spc_eco2,synth_cells,48443
+spc_eco2,timed_endpoints,40104
+spc_eco2,wire_length_um,5.16308e+06
