@@ -14,6 +14,7 @@
     "rtl/map_unit.sv",
     "rtl/ph_rx.sv",
     "rtl/po_tx.sv",
+    "rtl/po_delay.sv",
     "rtl/spi_if.sv",
     "rtl/csr.sv",
     "rtl/clk_rst.sv",
@@ -60,7 +61,8 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+13",
       "+test=spi +verilator+rand+reset+2 +verilator+seed+14",
       "+test=link +verilator+rand+reset+2 +verilator+seed+15",
-      "+test=numerics +verilator+rand+reset+2 +verilator+seed+16"
+      "+test=numerics +verilator+rand+reset+2 +verilator+seed+16",
+      "+test=po_delay +verilator+rand+reset+2 +verilator+seed+17"
     ]
   },
   "spec": "doc/spec.rst",

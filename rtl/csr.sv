@@ -30,7 +30,8 @@ module csr (
   input  logic         mem_ack,
   input  logic [63:0]  mem_rdata,
   output logic         prof_access_pending,
-  output logic         cal_access_pending
+  output logic         cal_access_pending,
+  output logic [2:0]   po_delay_setting
 );
 
   localparam logic [6:0]  ADDR_ID           = 7'h00;
@@ -56,6 +57,8 @@ module csr (
   localparam logic [6:0]  ADDR_POSE4        = 7'h14;
   localparam logic [6:0]  ADDR_POSE5        = 7'h15;
   localparam logic [6:0]  ADDR_POSE_STATUS  = 7'h16;
+  localparam logic [6:0]  ADDR_PO_DELAY     = 7'h17;
+  localparam logic [2:0]  PO_DELAY_RESET    = 3'd2;
   localparam logic [31:0] CHIP_ID           = 32'h5350_4301;
   localparam logic [3:0]  CAL_MEMORY        = 4'd8;
 
@@ -84,6 +87,7 @@ module csr (
   logic        mem_refused;
   logic        mem_done;
   logic        sent_valid;
+  logic [2:0]  po_delay;
 
   assign solve_en        = ctrl[0];
   assign rx_soft_rst     = ctrl[1];
@@ -110,6 +114,17 @@ module csr (
       endcase
     end
   end
+
+  // Position link delay setting. Only rst_n resets it, so that a board's setting survives PO_RST and the
+  // soft resets.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      po_delay <= PO_DELAY_RESET;
+    else if (reg_wr && reg_addr == ADDR_PO_DELAY)
+      po_delay <= reg_wdata[2:0];
+  end
+
+  assign po_delay_setting = po_delay;
 
   // Detect the sync rising edge. The synchroniser resets high so that a
   // sync input held high through reset gives no edge.
@@ -257,6 +272,7 @@ module csr (
       ADDR_POSE4:        reg_rdata = po_words_flat[159:128];
       ADDR_POSE5:        reg_rdata = po_words_flat[191:160];
       ADDR_POSE_STATUS:  reg_rdata = po_words_flat[223:192];
+      ADDR_PO_DELAY:     reg_rdata = {29'd0, po_delay};
       default:           reg_rdata = 32'd0;
     endcase
   end

@@ -11,6 +11,8 @@ module po_tx (
   input  logic [31:0]  sol_status,
   input  logic         rx_frame_err,
   input  logic         seq_overrun,
+  input  logic [2:0]   po_delay_setting,
+  output logic [2:0]   po_delay_sel,
   output logic         po_clk,
   output logic [7:0]   po_data,
   output logic         po_frame,
@@ -145,6 +147,22 @@ module po_tx (
         po_data  <= 8'd0;
         po_frame <= 1'b0;
       end
+    end
+  end
+
+  // Load the delay select from PO_DELAY at the clk edge one period after po_clk falls. po_clk is high for one
+  // period and low for two, so every tap of the delay line is low then, and a change never cuts or stretches a
+  // po_clk pulse at the pin.
+  logic po_clk_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      po_clk_last  <= 1'b0;
+      po_delay_sel <= 3'd2;
+    end else begin
+      po_clk_last <= po_clk;
+      if (po_clk_last && !po_clk)
+        po_delay_sel <= po_delay_setting;
     end
   end
 

@@ -84,6 +84,11 @@ module spc_core #(
   logic [31:0]  sol_status;
   logic         po_sent;
   logic [223:0] po_words_flat;
+  logic [2:0]   po_delay_setting;
+  logic [2:0]   po_delay_sel;
+  logic         po_launch_clk;
+  logic [7:0]   po_launch_data;
+  logic         po_launch_frame;
 
   // Map unit
   logic         spot_we;
@@ -235,7 +240,8 @@ module spc_core #(
     .mem_ack             (mem_ack),
     .mem_rdata           (mem_rdata),
     .prof_access_pending (prof_access_pending),
-    .cal_access_pending  (cal_access_pending)
+    .cal_access_pending  (cal_access_pending),
+    .po_delay_setting    (po_delay_setting)
   );
 
   // Route host accesses to the unit that owns the memory
@@ -253,11 +259,24 @@ module spc_core #(
     .sol_status    (sol_status),
     .rx_frame_err  (rx_frame_err),
     .seq_overrun   (seq_overrun),
-    .po_clk        (po_clk),
-    .po_data       (po_data),
-    .po_frame      (po_frame),
+    .po_delay_setting (po_delay_setting),
+    .po_delay_sel  (po_delay_sel),
+    .po_clk        (po_launch_clk),
+    .po_data       (po_launch_data),
+    .po_frame      (po_launch_frame),
     .po_sent       (po_sent),
     .po_words_flat (po_words_flat)
+  );
+
+  // Delay po_clk against the data by the host's setting, between the launch registers and the pads
+  po_delay #(
+    .WIDTH (9)
+  ) u_po_delay (
+    .sel      (po_delay_sel),
+    .clk_in   (po_launch_clk),
+    .data_in  ({po_launch_frame, po_launch_data}),
+    .clk_out  (po_clk),
+    .data_out ({po_frame, po_data})
   );
 
   seq_ctrl #(

@@ -84,6 +84,8 @@ module spc_tb;
   localparam int OP_NOTE   = 11;
   localparam int OP_PORST  = 12;
   localparam int OP_END    = 13;
+  localparam int OP_PODLY  = 14;
+  localparam int OP_RSTPO  = 15;
 
   localparam int PO_MAY_CUT  = 1;
   localparam int PO_MEASURED = 2;
@@ -256,6 +258,8 @@ module spc_tb;
             "PHRUN":  op.kind = OP_PHRUN;
             "IRQ":    op.kind = OP_IRQ;
             "PORST":  op.kind = OP_PORST;
+            "PODLY":  op.kind = OP_PODLY;
+            "RSTPO":  op.kind = OP_RSTPO;
             "END":    op.kind = OP_END;
             default:  fail($sformatf("%s line %0d: unknown operation %s", vector_path, line_number, name));
           endcase
@@ -437,6 +441,7 @@ module spc_tb;
     bit          clean;
     longint      target;
     longint      start;
+    longint      launch;
     string       what;
     while (spi_ops.size() != 0) begin
       op = spi_ops.pop_front();
@@ -476,6 +481,24 @@ module spc_tb;
             spi_transfer(1'b0, 7'h01, op.arg[2], 48, 40000, received, clean);
           end
         end
+        OP_PODLY: begin
+          // Place the write inside the frame as above, then move its 48th rising edge to the middle of the clk cycle
+          // that lies the given number of cycles after a rising edge of po_clk. po_clk is clk divided by three,
+          // so the edges seen before the transaction fix those ahead of it.
+          what = $sformatf("PO_DELAY write of %0d in a position frame", op.arg[3]);
+          wait_until(op.t, what);
+          if (last_latency_ps < 0 || !word8_time.exists(int'(op.arg[0])) || po_rise_ps < 0) begin
+            fail($sformatf("%s: no latency or po_clk edge seen yet", what));
+          end else begin
+            target = word8_time[int'(op.arg[0])] + last_latency_ps + longint'(op.arg[1]);
+            launch = po_rise_ps + longint'(op.arg[2]) * period_ps + period_ps / 2;
+            if (target > launch)
+              launch += (target - launch + 3 * period_ps - 1) / (3 * period_ps) * 3 * period_ps;
+            start = launch - 47 * 40000 - 20000;
+            wait_until(start, what);
+            spi_transfer(1'b0, 7'h17, op.arg[3], 48, 40000, received, clean);
+          end
+        end
         default: fail($sformatf("operation %0d on the SPI channel", op.kind));
       endcase
     end
@@ -489,6 +512,29 @@ module spc_tb;
     mask_zero_since = now_ps() - 6 * period_ps;
     #(length_ps / 1000.0);
     rst_n = 1'b1;
+  endtask
+
+  // Wait for the next position frame at the pins and pulse rst_n inside it, 1 ns after a clk edge
+  task automatic reset_in_frame(input longint length_ps, input longint offset_ps);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (po_frame !== 1'b0 && waited < 3000);
+    while (po_frame !== 1'b1 && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (po_frame !== 1'b1) begin
+      fail("rst_n in a position frame: no frame within 3,000 cycles");
+      return;
+    end
+    #(offset_ps / 1000.0);
+    @(posedge clk);
+    #1;
+    $display("[%s] rst_n inside the position frame", stamp());
+    pulse_reset(length_ps);
   endtask
 
   task automatic pulse_sync(input longint length_ps);
@@ -519,6 +565,7 @@ module spc_tb;
             pulse_sync(length);
           join_none
         end
+        OP_RSTPO: reset_in_frame(longint'(op.arg[0]), longint'(op.arg[1]));
         OP_PHSTOP: ph_stopped = 1'b1;
         OP_PHRUN:  ph_stopped = 1'b0;
         OP_IRQ: begin
@@ -545,6 +592,9 @@ module spc_tb;
     longint mean_cycles;
     wait (spi_done && ph_done);
     finished = 1'b1;
+
+    // Give monitors outside this file a step to close their checks
+    #0.001;
     if (po_expected.size() != 0)
       fail($sformatf("%0d position frames never came, the next one from phase frame %0d",
                      po_expected.size(), po_expected[0].id));
@@ -590,6 +640,7 @@ module spc_tb;
   int          po_count      = 0;
   longint      po_first_ps   = 0;
   longint      po_byte3_ps   = 0;
+  longint      po_rise_ps    = -1;
 
   always @(posedge clk)
     posedge_ps = now_ps();
@@ -691,6 +742,7 @@ module spc_tb;
         po_running = 1'b0;
         po_wait    = 0;
         po_zeros   = 0;
+        po_rise_ps = -1;
       end else begin
         // po_clk is high for one clk period and low for two
         if (po_clk === 1'b1) begin
@@ -718,6 +770,7 @@ module spc_tb;
 
         // Collect the byte launched by this rising edge
         if (po_clk === 1'b1 && po_clk_last === 1'b0) begin
+          po_rise_ps = posedge_ps;
           if (po_frame === 1'b1) begin
             if (po_count == 28) begin
               fail("position frame longer than 28 bytes");

@@ -46,9 +46,6 @@ step decap-check bash tests/decap/run.sh
 step function verdict build/ci_function.log signoff run signoff/spc.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/function
 
-# Release 1.1: apply the ECO's patches to a copy and run its testbench
-step eco1-bench make --no-print-directory eco1-bench
-
 # Layout through global placement, with its floorplan checks
 step place make --no-print-directory place
 

@@ -51,15 +51,25 @@ mapfile -t runs < <(read_design runs | grep -v "^$")
 if [ ${#runs[@]} -eq 0 ]; then
   mapfile -t runs < <(grep -v '^#' $vectors/runs.txt)
 fi
-if [ $# -gt 0 ]; then
-  wanted=("$@")
-  selected=()
-  for run in "${runs[@]}"; do
+
+# Runs built with a transport delay in the delay cell model, so that the position link's pin timing shows. Sign-off
+# never sets the define, so these runs are the bench's own.
+cell_delay_ps=250
+cell_runs=("+test=po_delay +verilator+rand+reset+2 +verilator+seed+17")
+
+# Keep only the named runs
+pick() {
+  local run name
+  for run in "$@"; do
     for name in "${wanted[@]}"; do
-      case "$run" in *"test=$name "* | *"test=$name") selected+=("$run") ;; esac
+      case "$run" in *"test=$name "* | *"test=$name") echo "$run" ;; esac
     done
   done
-  runs=("${selected[@]}")
+}
+if [ $# -gt 0 ]; then
+  wanted=("$@")
+  mapfile -t runs < <(pick "${runs[@]}")
+  mapfile -t cell_runs < <(pick "${cell_runs[@]}")
 fi
 
 period=${BENCH_PERIOD_NS:-$(read_design period)}
@@ -71,18 +81,33 @@ models=(tb/cells/*.v
         "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
         "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
         "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-bench_files=(tb/spc_tb.sv)
 
-# Build
-echo "building the testbench"
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-  --top-module spc_tb --Mdir "$build/obj" -o bench -j "$jobs" --build-jobs "$jobs" \
-  -CFLAGS -O1 "${models[@]}" "${design_files[@]}" "${bench_files[@]}" > "$build/build.log" 2>&1
-if [ $? -ne 0 ] || [ ! -x "$build/obj/bench" ]; then
-  grep -m 5 '%Error' "$build/build.log"
-  echo "the testbench does not build; see $build/build.log"
-  echo "0 passed, ${#runs[@]} failed"
+# The probes reach inside the chip, which the sign-off bench must not, so only this script binds them
+bench_files=(tb/spc_tb.sv tb/po_delay_probe.sv)
+
+# Build one testbench program into a folder
+build_bench() {
+  local folder=$1
+  shift
+  echo "building the testbench in $folder"
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= "$@" --x-initial unique --x-assign unique \
+    --top-module spc_tb --Mdir "$folder" -o bench -j "$jobs" --build-jobs "$jobs" \
+    -CFLAGS -O1 "${models[@]}" "${design_files[@]}" "${bench_files[@]}" > "$folder.log" 2>&1
+  if [ $? -ne 0 ] || [ ! -x "$folder/bench" ]; then
+    grep -m 5 '%Error' "$folder.log"
+    echo "the testbench does not build; see $folder.log"
+    return 1
+  fi
+}
+
+total=$((${#runs[@]} + ${#cell_runs[@]}))
+if [ ${#runs[@]} -gt 0 ] && ! build_bench "$build/obj"; then
+  echo "0 passed, $total failed"
+  exit 1
+fi
+if [ ${#cell_runs[@]} -gt 0 ] && ! build_bench "$build/obj_cell" -DSPC_DELAY_CELL_PS=$cell_delay_ps; then
+  echo "0 passed, $total failed"
   exit 1
 fi
 
@@ -90,24 +115,34 @@ fi
 passed=0
 failed=0
 total_start=$(date +%s.%N)
-for run in "${runs[@]}"; do
-  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
-  log="$build/run.$name.log"
-  start=$(date +%s.%N)
-  read -r -a arguments <<< "$run"
-  timeout 600 "$build/obj/bench" +verilator+seed+1 "${arguments[@]}" +period_ns="$period" > "$log" 2>&1
-  code=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  verdict=$(grep -v -E '^(FIGURE |- )' "$log" | grep -v '^\s*$' | tail -1)
-  if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
-    passed=$((passed + 1))
-    printf "pass  %-40s %6.1f s\n" "$name" "$seconds"
-  else
-    failed=$((failed + 1))
-    printf "FAIL  %-40s %6.1f s  %s\n" "$name" "$seconds" "$(grep -m 1 'BENCH FAIL' "$log" || echo "$verdict")"
-  fi
-  grep '^FIGURE ' "$log" | sed 's/^/      /'
-done
+run_list() {
+  local program=$1 prefix=$2
+  shift 2
+  local run name log start code seconds verdict
+  for run in "$@"; do
+    name=$prefix$(echo "$run" | sed 's/^+//; s/ +/,/g')
+    log="$build/run.$name.log"
+    start=$(date +%s.%N)
+    read -r -a arguments <<< "$run"
+    timeout 600 "$program" +verilator+seed+1 "${arguments[@]}" +period_ns="$period" > "$log" 2>&1
+    code=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    verdict=$(grep -v -E '^(FIGURE |- )' "$log" | grep -v '^\s*$' | tail -1)
+    if ! grep -q 'PO_DELAY probes bound' "$log"; then
+      failed=$((failed + 1))
+      printf "FAIL  %-40s %6.1f s  %s\n" "$name" "$seconds" "the PO_DELAY probes did not run"
+    elif [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
+      passed=$((passed + 1))
+      printf "pass  %-40s %6.1f s\n" "$name" "$seconds"
+    else
+      failed=$((failed + 1))
+      printf "FAIL  %-40s %6.1f s  %s\n" "$name" "$seconds" "$(grep -m 1 'BENCH FAIL' "$log" || echo "$verdict")"
+    fi
+    grep '^FIGURE ' "$log" | sed 's/^/      /'
+  done
+}
+run_list "$build/obj/bench" "" "${runs[@]}"
+run_list "$build/obj_cell/bench" "cell_delay." "${cell_runs[@]}"
 printf "all runs %.1f s\n" "$(echo "$(date +%s.%N) - $total_start" | bc)"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -23,6 +23,7 @@ PH_PERIOD_PS = 20000
 TIMING = {"accept": ACCEPT, "solution": SOLUTION, "busy": BUSY, "first_extra": FIRST_EXTRA}
 
 ID_VALUE = 0x53504301
+PO_DELAY_RESET = 2
 
 EVENT = {"INVALID": 0, "FRAME_ERROR": 1, "MEM_DONE": 2, "MEM_REFUSED": 3, "SOLUTION": 4, "SYNC": 5, "OVERRUN": 6}
 STATUS = {"MEM_BUSY": 0, "RX_IN_RESET": 1, "SOLVER_BUSY": 2, "SOLVER_IN_RESET": 3}
@@ -170,6 +171,7 @@ class Chip:
         self.status = [Word(0, 1) for _ in STATUS]
         self.counters = {name: Counter() for name in ("FRAMES", "FRAME_ERRORS", "SOLUTIONS", "OVERRUNS")}
         self.words = {name: Word() for name in ("CTRL", "IRQ_MASK", "MEM_ADDR", "MEM_WDATA0", "MEM_WDATA1")}
+        self.po_delay = Word(PO_DELAY_RESET)
         self.pose = [Word() for _ in range(7)]
         self.read_data = [Word(), Word()]
         self.outputs = []
@@ -202,9 +204,11 @@ class Chip:
     def _live(self):
         return [job for job in self.jobs if not job.aborted]
 
-    def _stop_jobs(self, time, what):
-        """Abort every sample whose solution is not surely out by time."""
+    def _stop_jobs(self, time, what, keep_cut=False):
+        """Abort every sample whose solution is not surely out by time; with keep_cut, spare the frames marked cut."""
         for job in self._live():
+            if keep_cut and job.cut:
+                continue
             sent = job.sent(self.period)
             if sent[1] < time:
                 continue
@@ -215,17 +219,21 @@ class Chip:
                             % (what, time, job.frame_id))
 
     # Pins
-    def reset(self, start, length):
-        """rst_n low from start for length picoseconds."""
+    def reset(self, start, length, spread=0):
+        """rst_n low for length picoseconds from start, or from up to spread picoseconds later.
+
+        A reset placed inside a position frame has a spread, and the frame must be marked cut before it.
+        """
         self._order(start)
-        release = (start + length, start + length + self.cycles(4))
-        self._stop_jobs(start, "rst_n")
+        release = (start + length, start + spread + length + self.cycles(4))
+        self._stop_jobs(start, "rst_n", keep_cut=spread > 0)
         self._commit(force=True)
-        chip = Reset("chip", (start, start))
+        chip = Reset("chip", (start, start + spread))
         chip.clear = release
         self.resets.append(chip)
         for word in self.events + list(self.words.values()) + self.pose + self.read_data:
             word.put((start, release[1]), 0, dominant=True)
+        self.po_delay.put((start, release[1]), PO_DELAY_RESET, dominant=True)
         for counter in self.counters.values():
             counter.clear((start, release[1]))
         self.commands.append(("reset", (start, release[1])))
@@ -304,6 +312,8 @@ class Chip:
             self.words["MEM_WDATA1"].put(window, data)
         elif address == 0x08 and data in (1, 2):
             self._command(window, data == 2)
+        elif address == 0x17:
+            self.po_delay.put(window, data & 0x7)
 
     def _write_control(self, window, value):
         old = self.control
@@ -559,7 +569,7 @@ class Chip:
         marks = []
         for reset in self.resets:
             if reset.kind == "chip":
-                marks.append((reset.start, "restart"))
+                marks.append((reset.start, "reset"))
             elif reset.kind == "po":
                 marks.append((reset.start, "unknown"))
         for sync in self.syncs:
@@ -570,14 +580,17 @@ class Chip:
         for job in [job for job in self.jobs if job.committed and not job.aborted]:
             window = job.solution(self.period)
             sent = job.sent(self.period)
+            # A frame cut by rst_n keeps its own number, and the count restarts behind it
+            restart_after = False
             for mark, kind in sorted(marks):
-                if job.cut and kind == "unknown" and overlaps(mark, sent):
+                if job.cut and kind in ("unknown", "reset") and overlaps(mark, sent):
+                    restart_after = restart_after or kind == "reset"
                     continue
                 if overlaps(mark, window):
                     raise Ambiguous("sync, rst_n or PO_RST during the solution of phase frame %d" % job.frame_id)
                 if previous[1] < mark[0] and mark[1] < window[0]:
-                    sequence = 0 if kind == "restart" else sequence
-                    known = kind == "restart"
+                    sequence = 0 if kind != "unknown" else sequence
+                    known = kind != "unknown"
             if not known:
                 raise Ambiguous("solution of phase frame %d after PO_RST with no sync since" % job.frame_id)
             flagged = False
@@ -601,7 +614,7 @@ class Chip:
                 self.events[EVENT["INVALID"]].put(sent, 1)
             self.status[STATUS["SOLVER_BUSY"]].put(job.start, 1)
             self.status[STATUS["SOLVER_BUSY"]].put((window[0], job.end(self.period)[1]), 0)
-            sequence += 1
+            sequence = 0 if restart_after else sequence + 1
             previous = window
 
     def _settle_memory(self):
@@ -698,6 +711,8 @@ class Chip:
             return self.counters[counters[address]].at(window)
         if 0x10 <= address <= 0x16:
             return self.pose[address - 0x10].at(window)
+        if address == 0x17:
+            return self.po_delay.at(window)
         return 0, MASK32
 
     @staticmethod

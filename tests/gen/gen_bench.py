@@ -624,6 +624,66 @@ def numerics(stage, bench):
     return bench
 
 
+def po_delay(stage, bench):
+    start_chip(bench, stage, load=False)
+
+    # Reset value, then every setting with the unused bits set, each held for some hundred po_clk cycles
+    bench.note("PO_DELAY reset value and every setting", bench.spi_free)
+    bench.read("PO_DELAY")
+    for setting in (5, 2, 7, 0, 6, 1, 4, 3):
+        bench.write("PO_DELAY", 0xFFFFFFF8 | setting)
+        bench.read("PO_DELAY")
+    bench.write("PO_DELAY", 0xA5A5A5A5)
+    bench.read("PO_DELAY")
+
+    # The soft resets keep the setting
+    bench.note("soft resets with PO_DELAY at 5", bench.spi_free)
+    bench.write("CTRL", RX_RST | SOLVER_RST | PO_RST)
+    bench.read("PO_DELAY")
+    bench.read("STATUS", need=0xA)
+    bench.write("CTRL", 0)
+    bench.read("PO_DELAY")
+    bench.sync(bench.spi_free + US)
+    bench.write("PO_DELAY", 3)
+
+    bench.load(stage.cal, stage.profiles, stage.points)
+    stage.move(velocity=[1.0e4, 2.0e4, -200.0, 0.0, 0.0, 5.0e-8], index_rate=1.0e-8, wobble=True)
+    bench.write("CTRL", SOLVE_EN)
+    begin = first_samples(bench, stage, bench.phase_edge_after(bench.spi_free + 2 * US))
+
+    # One write inside each position frame, to every setting but 3, landing in each clk cycle of po_clk
+    bench.note("PO_DELAY written inside position frames", begin)
+    for phase, setting in ((0, 7), (1, 0), (2, 5), (0, 1), (1, 6), (2, 2), (0, 4)):
+        frame_id, _, _ = bench.frame(stage.next_phases(), at=begin)
+        bench.po_delay_in_frame(frame_id, 40, phase, setting)
+        bench.read("PO_DELAY")
+        begin += 2 * INTERVAL
+
+    # Position link reset inside a frame, then a sync and frames at the kept setting
+    bench.write("PO_DELAY", 6, at=begin - 8 * US)
+    frame_id, _, _ = bench.frame(stage.next_phases(), at=begin)
+    bench.note("PO_RST inside a position frame with PO_DELAY at 6", begin)
+    bench.po_reset(frame_id, 40, SOLVE_EN | PO_RST)
+    bench.read("PO_DELAY")
+    bench.write("CTRL", SOLVE_EN)
+    bench.read("PO_DELAY")
+    bench.sync(bench.spi_free + US)
+    ids, last = run_frames(bench, stage, 2, bench.spi_free + 3 * US)
+
+    # rst_n inside a frame sets PO_DELAY back to 2
+    bench.write("PO_DELAY", 5, at=settle(bench, last))
+    frame_id, _, _ = bench.frame(stage.next_phases(), at=bench.spi_free + US)
+    bench.note("rst_n inside a position frame with PO_DELAY at 5", bench.spi_free)
+    release = bench.reset_in_frame(frame_id, 40, 200000)
+    bench.spi_free = max(bench.spi_free, release)
+    bench.read("PO_DELAY", at=release)
+    bench.read("CTRL")
+    bench.read("ID")
+    bench.write("PO_DELAY", 4)
+    bench.read("PO_DELAY")
+    return bench
+
+
 @contextlib.contextmanager
 def changed_model(profiles=None, axis=None, bit=None, tangent=None):
     """Make the solver model look up one axis's spots with a fraction bit cleared, or use a zero tangent."""
@@ -792,7 +852,7 @@ def check_numerics(bench):
 
 
 RUNS = {"workload": workload, "resets": resets, "reset_min": reset_min, "spi": spi, "link": link,
-        "numerics": numerics}
+        "numerics": numerics, "po_delay": po_delay}
 # The numerics run moves the beam spots slowly, from near the profiles' ends, so that long travel reaches the
 # clamps while touching few profile points. The link run moves them a fifth of a point or more a sample, so that
 # the spot prediction shows in the heights. The link and spi runs use rough profiles, whose tangents are large enough
@@ -803,7 +863,7 @@ STAGES = {"numerics": {"spots": [6.5, 5.2, 504.0, 505.5, 503.2, 506.1, 504.7, 50
           "spi": {"rough": True},
           "resets": {"misalignment": 25.0, "reverse_rx": True}}
 EDGE_SPOTS = {"spi"}
-SEEDS = {name: number + 11 for number, name in enumerate(sorted(RUNS))}
+SEEDS = {"link": 11, "numerics": 12, "reset_min": 13, "resets": 14, "spi": 15, "workload": 16, "po_delay": 17}
 # Every run starts from a random state of its own.
 PLUSARGS = {name: "+verilator+rand+reset+2 +verilator+seed+%d" % (number + 11) for number, name in enumerate(RUNS)}
 

@@ -21,7 +21,7 @@ SATURATED = 8
 REGISTER = {"ID": 0x00, "CTRL": 0x01, "STATUS": 0x02, "EVENTS": 0x03, "IRQ_MASK": 0x04, "MEM_ADDR": 0x05,
             "MEM_WDATA0": 0x06, "MEM_WDATA1": 0x07, "MEM_CMD": 0x08, "MEM_RDATA0": 0x09, "MEM_RDATA1": 0x0A,
             "FRAMES": 0x0B, "FRAME_ERRORS": 0x0C, "SOLUTIONS": 0x0D, "OVERRUNS": 0x0E, "SYNC_TIME": 0x0F,
-            "POSE0": 0x10, "POSE_STATUS": 0x16}
+            "POSE0": 0x10, "POSE_STATUS": 0x16, "PO_DELAY": 0x17}
 
 SOLVE_EN = 1
 RX_RST = 2
@@ -241,6 +241,21 @@ class Bench:
         self.shadow = {}
         return at + length
 
+    def reset_in_frame(self, frame_id, offset_cycles, length=100000):
+        """rst_n from offset_cycles after the position frame of frame_id starts at the pins, which the bench waits for.
+
+        The model gets the whole span in which that frame can be sent, and the frame is marked cut.
+        """
+        at = self.word8[frame_id] + 100000
+        earliest = self.word8[frame_id] + self.cycles(300)
+        latest = self.word8[frame_id] + self.cycles(1300 + offset_cycles)
+        self._pin(at, "RSTPO %x %x" % (length, self.cycles(offset_cycles)))
+        self._event(earliest, "cut", frame_id)
+        self._event(earliest, "reset", earliest, length, latest - earliest)
+        self.reset_spans.append((earliest, latest + length))
+        self.shadow = {}
+        return latest + length
+
     def sync(self, at, length=100000):
         self._pin(at, "SYNC %x" % length)
         self._event(at, "sync", at)
@@ -283,8 +298,23 @@ class Bench:
         latest = self.word8[frame_id] + self.cycles(1000 + offset_cycles)
         self.spi.append((start, "PORST %x %x %x" % (frame_id, self.cycles(offset_cycles), control)))
         self.spi_free = latest + SPI_BIT_PS + SPI_FIRST_PS
-        self._event(earliest, "write_spread", earliest, latest, control)
+        self._event(earliest, "write_spread", earliest, latest, REGISTER["CTRL"], control)
         self._event(earliest, "cut", frame_id)
+
+    def po_delay_in_frame(self, frame_id, offset_cycles, phase, setting):
+        """Write PO_DELAY about offset_cycles into the position frame of frame_id, in a given clk cycle of po_clk.
+
+        The bench places the write as for po_reset, then moves its 48th rising edge to the middle of clk cycle phase
+        (0 to 2) after a rising edge of po_clk, so that writes with the three phases land in the three cycles.
+        """
+        start = self.word8[frame_id] - 100000
+        if self.spi_free > start:
+            raise ValueError("PO_DELAY write for frame %d: SPI busy until %.3f us" % (frame_id, self.spi_free / 1e6))
+        earliest = self.word8[frame_id] + self.cycles(300)
+        latest = self.word8[frame_id] + self.cycles(1000 + offset_cycles + 3)
+        self.spi.append((start, "PODLY %x %x %x %x" % (frame_id, self.cycles(offset_cycles), phase, setting)))
+        self.spi_free = latest + SPI_BIT_PS + SPI_FIRST_PS
+        self._event(earliest, "write_spread", earliest, latest, REGISTER["PO_DELAY"], setting)
 
     # Output
     def finish(self, path, margin_ps=20000000):
@@ -295,7 +325,7 @@ class Bench:
             if span and any(low <= span[1] and span[0] <= high for low, high in self.reset_spans):
                 continue
             if method == "write_spread":
-                chip.write(args[0], REGISTER["CTRL"], args[2], spread=args[1] - args[0])
+                chip.write(args[0], args[2], args[3], spread=args[1] - args[0])
             elif method == "cut":
                 chip.job(args[0]).cut = True
             elif method == "measure":

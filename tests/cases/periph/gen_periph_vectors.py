@@ -208,8 +208,8 @@ def position_vectors(rng):
 def spi_vectors(rng):
     """Register writes and reads whose bits come from the SPI model."""
     lines = []
-    values = {0x00: 0x53504301, 0x04: 0, 0x05: 0, 0x06: 0, 0x07: 0}
-    masks = {0x04: 0x7F, 0x05: 0x1FFF, 0x06: MASK32, 0x07: MASK32}
+    values = {0x00: 0x53504301, 0x04: 0, 0x05: 0, 0x06: 0, 0x07: 0, 0x17: 2}
+    masks = {0x04: 0x7F, 0x05: 0x1FFF, 0x06: MASK32, 0x07: MASK32, 0x17: 0x7}
 
     def read(address):
         expect = values.get(address, 0)
@@ -221,6 +221,7 @@ def spi_vectors(rng):
         lines.append("W %02x %08x %s" % (address, data, bits_hex(spi_write_bits(address, data))))
 
     read(0x00)
+    read(0x17)
     for address in (0x04, 0x05, 0x06, 0x07):
         for data in (MASK32, 0, 0xA5A5A5A5, 0x5A5A5A5A, rng.getrandbits(32)):
             write(address, data)

@@ -1,172 +1,0 @@
-# Stage position processor, release 1.1: the position-link delay as a functional ECO on release 1.0's routed
-# database. The patched sources, their synthesis and the ECO layout are under build/eco1 (eco/eco.mk).
-
-include = "signoff/spc.limits.toml"
-name = "spc_eco1"
-design = "build/eco1/design.json"
-
-# The whole chip takes about an hour to check, past some tools' own time-outs
-patience = 4
-
-[files]
-synth = "build/eco1/synth/spc_chip.v"
-def = "build/eco1/flow/results/ihp-sg13g2/spc/base/6_final.def"
-gds = "build/eco1/flow/spc_chip.gds"
-
-# The input pads' fall delay follows the board's edge rate, so each mode is run at both ends of the board's
-# range of 0.12 to 3.0 ns (10 to 90%): once as it stands and once with -D input_edge_ns=0.12.
-[vars]
-input_edge_ns = "3.0"
-
-[[mode]]
-name = "func"
-sdc = ["build/eco1/src/constraints/func.sdc"]
-vars = { input_edge_ns = "$input_edge_ns", board_load_pf = "10.0" }
-
-[[mode]]
-name = "shift"
-sdc = ["build/eco1/src/constraints/shift.sdc"]
-vars = { input_edge_ns = "$input_edge_ns", board_load_pf = "10.0" }
-
-# Pads have Liberty views of their own beside the kit's standard cells
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# SPI mode 0: the host changes spi_mosi and spi_cs_n at most 10 ns after the falling edge of spi_sclk
-[[timing.port]]
-name = "spi_mosi"
-modes = ["func"]
-input_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = "spi_cs_n"
-modes = ["func"]
-input_ns = [0.0, 10.0]
-
-# Scan shift on the tester: inputs change 5 to 10 ns after the clock edge, outputs are strobed 5 ns before the next.
-# Functional mode gives the scan ports the same budget, bounds scan_in like a crossing and cuts scan_out.
-[[timing.port]]
-name = "scan_*"
-input_ns = [5.0, 10.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [5.0, 10.0]
-output_ns = [0.0, 5.0]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# The pad ring's cells and bond pads, whose views a routed DEF does not bring along. Their Liberty views come
-# with each corner above, and the testbench has its own pad models.
-[[macro]]
-name = "sg13g2_io"
-lib = {}
-model = []
-
-[[macro]]
-name = "bondpad_70x70"
-lib = "flow/views/bondpad_70x70.lib"
-model = ["flow/views/bondpad_70x70.v"]
-
-# The output pads' Liberty limits lie below the 10 pF board load, although their tables reach it
-[[timing.macro_pin]]
-name = ["u_pads.u_pad_e_*/pad", "u_pads.u_pad_s_spi_miso/pad", "u_pads.u_pad_s_irq/pad", "u_pads.u_pad_n_scan_out*/pad"]
-reason = "a 10 pF board load on an output pad, inside its delay tables but above its Liberty capacitance limit"
-
-# The scan swap also joins the test enable of every clock gate that synthesis inferred to test_mode, which the
-# synthesised netlist ties low. Comparing with test_mode low keeps those gates as synthesis left them.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, and inferred clock gates get their test enable then"
-
-# Lockup latches of the scan chains, transparent while the clock of their rising-edge neighbour is low
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*", "scan_cross_*"]
-reason = "lockup latches where a scan chain changes clock branch, edge or clock, which carry scan data only"
-
-# Clock-domain crossings and asynchronous inputs
-[[crossing]]
-scheme = "synchroniser"
-from = ["sync"]
-reason = "an asynchronous pin into its two-flop synchroniser"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_ph_rx.rd_gray", "u_core.u_ph_rx.wr_gray", "u_core.u_spi.ack_toggle", "u_core.u_spi.req_toggle"]
-reason = "Gray-coded FIFO pointers and the SPI request and acknowledge toggles, each into a two-flop synchroniser"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core.u_clk_rst.ph_run", "u_core.u_clk_rst.u_sync_rst_ph.q"]
-reason = "the receiver soft reset asserts the ph_clk side at once and is released there by its synchroniser, and the ph_clk side's ready flag enters clk through another"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_spi.req_write", "u_core.u_spi.req_addr", "u_core.u_spi.req_wdata"]
-reason = "SPI command, address and data, held in spi_clk until clk has taken them when the synchronised request toggle changes"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_spi.read_data"]
-reason = "SPI read data, held in clk from the request until spi_clk loads it after the synchronised acknowledge toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_ph_rx.g_fifo_row*"]
-reason = "FIFO words, read in clk only once the synchronised write pointer shows them"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-reason = "rst_n asserts every reset at once; clk and ph_clk release it through synchronisers, and the SPI logic, whose clock runs only in a transaction, is released by the protocol at least half an spi_sclk period before the first edge"
-
-# Falling-edge port registers take their clock through the input pad's falling delay, which at slow board edges is
-# up to 2.7 ns longer than its rising delay
-[[timing.offset]]
-name = ["u_core.u_ph_rx.fall_*", "u_core.u_spi.spi_miso*"]
-reason = "falling-edge capture and launch registers of the phase link and SPI, clocked through the input pad's slower falling edge"
-
-# Release 1.0's routed database is the start. Ports, pins, their order, the outline and the place of every cell
-# stay. The exceptions are the cells that drive nothing once the patch is in, which the ECO removes: release
-# 1.0's launch and centring buffers between the position-link registers and their pads, and its read multiplexer
-# of register bits 0 to 2. Fill cells taken out where new cells stand are not counted as changes.
-[frozen]
-start = "build/flow/results/ihp-sg13g2/spc/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_061262_", "_061268_", "_061275_", "_061278_", "_061279_", "_061281_", "_061286_", "_061288_", "_061294_",
-          "_061295_", "_061302_", "_061309_", "_061317_", "_061319_", "_061320_", "_061321_", "_061322_", "_061453_",
-          "_061456_", "_061459_", "_061460_", "_061461_", "_061462_", "_061468_", "_061469_", "_061470_", "_061472_",
-          "_061473_", "_061474_", "_061476_", "_061477_", "_061479_", "_061480_", "_061481_", "_061483_", "_061484_",
-          "_061487_", "_061488_", "_061489_", "_061492_", "_061493_", "_061494_", "_061495_", "_061496_", "_061497_",
-          "_061498_", "_061501_", "_061502_", "_061504_", "_061505_", "_061507_", "_061509_", "_061510_", "_061513_",
-          "_061514_", "_061516_", "po_launch_delay", "po_launch_drive_0", "po_launch_drive_1", "po_launch_drive_2",
-          "po_launch_drive_3", "po_launch_drive_4", "po_launch_drive_5", "po_launch_drive_6", "po_launch_drive_7",
-          "po_launch_drive_8", "po_launch_drive_9"]
-reason = "the cells that the patch leaves without a load (release 1.0's position-link launch and centring buffers and its read multiplexer of register bits 0 to 2) are removed"
-
-# The ECO adds the delay line, its register, select and the changed read multiplexer, and moves nothing
-[[goal]]
-figure = "cells_added"
-max = 300
-
-[[goal]]
-figure = "cells_moved"
-max = 0
