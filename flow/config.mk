@@ -25,6 +25,8 @@ export PDN_TCL            = $(SPC_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL       = $(SPC_ROOT)/flow/check_supplies.tcl
 export MAKE_TRACKS        = $(SPC_ROOT)/flow/tracks.tcl
 export CORE_UTILIZATION_TARGET = 52
+# Core frozen with release 1.0's netlist at 52% (runs/04-final-signoff.rst)
+export CORE_SIZE          = 1781.28 1784.16
 export CORE_RING_GAP      = 40
 export SRAM_ARRANGEMENT  ?= corners
 export SRAM_ESCAPE        = 120

@@ -7,10 +7,14 @@ analyze_power_grid -net VDD
 insert_decap -target_cap $::env(DECAP_TARGET_PF) -cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
 global_connect
 
-# Count what went in
+# Fix the decap where it stands and count it. The kit's decap cells share the fill cells' LEF class, and the
+# routed ECO's incremental placement takes out every such cell that is not fixed.
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} { incr count }
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+    incr count
+  }
 }
 puts "Decap: $count cells for $::env(DECAP_TARGET_PF) pF"
 check_placement

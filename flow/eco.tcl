@@ -157,4 +157,12 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 check_placement
 
+# Count the decap, which must come through the ECO whole
+set decap 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} { incr decap }
+}
+if {$decap == 0} { error "ECO: no decap left in the layout" }
+puts "ECO: $decap decap cells kept"
+
 write_db $::env(RESULTS_DIR)/5_2_route.odb

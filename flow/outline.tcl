@@ -23,6 +23,16 @@ set side [expr {sqrt(($cell_area + $macro_area) / ($::env(CORE_UTILIZATION_TARGE
 set core_width [expr {ceil($side / $site_width) * $site_width}]
 set core_height [expr {ceil($side / $row_height) * $row_height}]
 
+# Keep the frozen core where one is given, so that a new netlist keeps the chip's outline and die
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+  set utilisation [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+  puts [format "Outline: frozen core, starting utilisation %.1f%%" $utilisation]
+  if {$utilisation > $::env(CORE_UTILIZATION_TARGET) + 2.0} {
+    error "Outline: the netlist fills [format %.1f $utilisation]% of the frozen core"
+  }
+}
+
 # Add the core ring gap, the pads, the bond pads and the seal ring
 set ring_depth [expr {$::env(CORE_RING_GAP) + $::env(IO_LENGTH) + $::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
 set die_side [expr {ceil(max($core_width, $core_height) + 2 * $ring_depth)}]
@@ -35,3 +45,15 @@ unset -nocomplain ::env(CORE_UTILIZATION)
 
 puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.0f um" \
   $cell_area $macro_area $core_width $core_height $die_side]
+
+# Keep the position link's delay line as the RTL builds it. Buffer removal takes its delay cells for buffers and
+# would join every tap into one net.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_po_delay.* [string map {\\ ""} [$inst getName]]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+if {$kept != 47} { error "Outline: found $kept cells of the position link's delay line, not 47" }
+puts "Outline: $kept cells of the position link's delay line kept as built"

@@ -23,7 +23,8 @@ proc driver_iterm {net} {
   return ""
 }
 
-# Walk back from a pad input through the buffers and inverters that repair put there, to the register
+# Walk back from a pad input through the delay line's cells and any buffers that repair put there, to the
+# register. A multiplexer is followed through its first input, which the reset setting's path takes.
 proc trace_launch {c2p} {
   set chain {}
   set inversions 0
@@ -36,17 +37,24 @@ proc trace_launch {c2p} {
     if {[$inst findITerm CLK] ne "NULL"} {
       return [list $inst $chain $inversions]
     }
-    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+    if {![regexp {^sg13g2_(buf|inv|dlygate|mux)} $master]} {
       error "Launch: [$inst getName] ($master) lies between a register and [[$c2p getInst] getName]"
     }
     if {[string match sg13g2_inv_* $master]} { incr inversions }
     lappend chain $inst
-    set input ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { set input $iterm }
-    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm A0] }
+    if {$input eq "NULL"} { error "Launch: [$inst getName] ($master) has no data input to follow" }
     set net [$input getNet]
   }
+}
+
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+proc in_delay_line {inst} {
+  return [string match u_core.u_po_delay.* [plain_name $inst]]
 }
 
 # Find each pad and its launch register
@@ -69,24 +77,63 @@ foreach port $ports {
 }
 puts "Launch: found [dict size $launches] registers"
 
-# Take out the buffers that repair put between each register and its pad, where they drive nothing else
-set removed 0
-dict for {port launch} $launches {
-  set flop [dict get $launch flop]
-  set c2p [dict get $launch c2p]
-  set q_net [[$flop findITerm Q] getNet]
-  if {[$c2p getNet] eq $q_net} continue
-  $c2p disconnect
-  $c2p connect $q_net
-  foreach inst [dict get $launch chain] {
-    set out_net [[output_iterm $inst] getNet]
-    if {[llength [$out_net getITerms]] > 1 || [llength [$out_net getBTerms]] > 0} break
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out_net
-    incr removed
+# Release the delay line, which the floorplan kept from buffer removal, for the edits below. Its cells are kept
+# again at the end.
+foreach inst [$block getInsts] {
+  if {[in_delay_line $inst]} { $inst setDoNotTouch 0 }
+}
+
+# Take repair's buffers and inverters off the delay line. Each data input of a line cell is joined again to the
+# line cell or register ahead of it, and a repair cell is removed once it drives nothing else. A buffer left on one
+# multiplexer input alone would give that setting a delay of its own.
+proc repair_run {iterm} {
+  set run {}
+  set net [$iterm getNet]
+  while 1 {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} { error "Launch: [[$iterm getInst] getName] has an undriven input" }
+    set inst [$driver getInst]
+    if {[in_delay_line $inst] || [$inst findITerm CLK] ne "NULL"} { return [list $run $net] }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+      error "Launch: [$inst getName] ([[$inst getMaster] getName]) drives the delay line"
+    }
+    lappend run $inst
+    set net [[$inst findITerm A] getNet]
   }
 }
-puts "Launch: removed $removed buffers between the registers and their pads"
+set removed 0
+set rejoined 0
+set line_cells [lmap inst [$block getInsts] { expr {[in_delay_line $inst] ? $inst : [continue]} }]
+foreach inst $line_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {A A0 A1 A2 A3}} continue
+    lassign [repair_run $iterm] run source
+    if {![llength $run]} continue
+    set inversions [llength [lmap cell $run { expr {[string match sg13g2_inv_* [[$cell getMaster] getName]] ? 1 : [continue]} }]]
+    if {$inversions % 2} { error "Launch: repair inverts [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    $iterm disconnect
+    $iterm connect $source
+    incr rejoined
+    foreach cell $run {
+      set out_net [[output_iterm $cell] getNet]
+      if {[llength [$out_net getITerms]] > 1 || [llength [$out_net getBTerms]]} break
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $out_net
+      incr removed
+    }
+  }
+}
+puts "Launch: $rejoined inputs of the delay line joined again, $removed repair cells removed"
+
+# Follow each path again, now through line cells alone
+dict for {port launch} $launches {
+  lassign [trace_launch [dict get $launch c2p]] flop chain inversions
+  if {$flop ne [dict get $launch flop]} { error "Launch: $port changed register" }
+  foreach inst $chain {
+    if {![in_delay_line $inst]} { error "Launch: [$inst getName] is still on the path of $port" }
+  }
+  dict set launches $port chain $chain
+}
 
 # Give every register the same cell, the strongest that the link already uses
 set masters [lsort -unique [lmap launch [dict values $launches] {[[dict get $launch flop] getMaster] getName}]]
@@ -120,33 +167,38 @@ proc split_net {net keep master name} {
   return $buffer
 }
 
-# Split each register's scan and other loads off onto a buffer, so that every register output carries the
-# same load. Without this, a scan connection to a far register slows some outputs and not others.
+# Split each register's scan and other loads off onto a buffer, so that every register output carries only
+# its delay line. Without this, a scan connection to a far register slows some outputs and not others.
 set index 0
 dict for {port launch} $launches {
   set flop [dict get $launch flop]
   set q_net [[$flop findITerm Q] getNet]
-  dict set launches $port tap [split_net $q_net [list [dict get $launch pad]] sg13g2_buf_1 po_launch_tap_$index]
-
-  # Drive the pad through a strong buffer beside the register, the same in every path, so that the longer
-  # wires round the memories barely change the delay or the pad's input edge
-  set tap [dict get $launches $port tap]
-  dict set launches $port drive [split_net $q_net [list $tap] sg13g2_buf_8 po_launch_drive_$index]
+  set line {}
+  foreach iterm [$q_net getITerms] {
+    if {[in_delay_line [$iterm getInst]]} { lappend line [$iterm getInst] }
+  }
+  if {![llength $line]} { error "Launch: [$flop getName] does not drive the delay line" }
+  dict set launches $port tap [split_net $q_net $line sg13g2_buf_1 po_launch_tap_$index]
   incr index
 }
 set taps [llength [lsearch -all -not -exact [lmap launch [dict values $launches] {dict get $launch tap}] ""]]
-puts "Launch: $taps registers hand their other loads to a buffer, and every pad is driven through sg13g2_buf_8"
+puts "Launch: $taps registers hand their other loads to a buffer"
 
-# Delay po_clk through one small buffer ahead of its pad buffer. With matched launches, setup with the light
-# po_clk load misses by more than hold with the heavy one, mostly because setup carries 0.21 ns more
-# uncertainty, and the buffer centres the two at the slow corner after routing (runs/05-position-link.rst).
-# It goes behind the register, so that the register's clock keeps the latency of the others.
-set delay_cell sg13g2_buf_1
-set clock_tap [dict get $launches po_clk tap]
-set delay [split_net [[[dict get $launches po_clk flop] findITerm Q] getNet] [list $clock_tap] $delay_cell \
-  po_launch_delay]
-dict set launches po_clk delay $delay
-puts "Launch: po_clk passes $delay_cell before its pad buffer"
+# Take the taps of po_clk's line that its path at the reset setting does not pass, so that the whole line is
+# placed in the register's row
+set extra {}
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {[regexp {^u_core\.u_po_delay\.(g_line\[\d+\]\.u_cell|u_mux_high)$} $name]} { lappend extra $inst }
+}
+if {[llength $extra] != 8} { error "Launch: found [llength $extra] of po_clk's eight further delay line cells" }
+set extra [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} $extra]
+set clock_line [lreverse [dict get $launches po_clk chain]]
+set ordered [concat [lrange $extra 0 end-1] [lindex $clock_line 0] [lindex $extra end] [lrange $clock_line 1 end]]
+dict set launches po_clk line $ordered
+dict for {port launch} $launches {
+  if {$port ne "po_clk"} { dict set launches $port line [lreverse [dict get $launch chain]] }
+}
 
 # Rows that reach the east edge of the core. Two profile memories stand against that edge, so some pads face
 # a memory and their registers go to the nearest free row above or below it.
@@ -188,13 +240,13 @@ proc place_east {insts row gap} {
   }
 }
 
-# Place each register with its buffers level with its pad input, all at the same distance from the core edge
+# Place each register with its delay line level with its pad input, the pad driver at the same distance from
+# the core edge in every path
 set gap [expr {4 * $dbu}]
 dict for {port launch} $launches {
   set pin_box [[dict get $launch c2p] getBBox]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set delay [expr {[dict exists $launch delay] ? [dict get $launch delay] : ""}]
-  place_east [list [dict get $launch tap] [dict get $launch flop] $delay [dict get $launch drive]] [east_row $y] $gap
+  place_east [concat [list [dict get $launch tap] [dict get $launch flop]] [dict get $launch line]] [east_row $y] $gap
 }
 
 # Place the clock gates of the data registers beside the po_clk register
@@ -267,9 +319,7 @@ if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
 detailed_placement
 set kept $cluster
 dict for {port launch} $launches {
-  foreach key {flop delay drive} {
-    if {[dict exists $launch $key]} { lappend kept [dict get $launch $key] }
-  }
+  lappend kept [dict get $launch flop] {*}[dict get $launch line]
 }
 foreach inst $kept {
   $inst setPlacementStatus FIRM
@@ -287,7 +337,7 @@ foreach inst $kept {
 # Report where each register ended up
 dict for {port launch} $launches {
   set flop_box [[dict get $launch flop] getBBox]
-  set drive_box [[dict get $launch drive] getBBox]
+  set drive_box [[lindex [dict get $launch line] end] getBBox]
   set pin_box [[dict get $launch c2p] getBBox]
   set distance [expr {abs([$pin_box xMin] - [$drive_box xMax]) + abs(([$pin_box yMin] + [$pin_box yMax]) / 2
     - ([$drive_box yMin] + [$drive_box yMax]) / 2)}]
