@@ -1,46 +1,10 @@
 # Power of one workload window
 
-set root $::env(SPC_ROOT)
-set kit $::env(PLATFORM_DIR)
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set window $::env(POWER_WINDOW)
 set figures_file $::env(POWER_FIGURES)
 file delete -force $figures_file
 
-# Load the typical corner
-read_liberty $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-read_liberty $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
-read_liberty $sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
-
-# Load the layout and the functional constraints
-set database $::env(POWER_ODB)
-if {![file exists $database]} { error "Power: $database not found" }
-read_db $database
-puts "Power: read $database ([clock format [file mtime $database] -format {%Y-%m-%d %H:%M}])"
-read_sdc $root/constraints/func.sdc
-set_propagated_clock [all_clocks]
-
-# Read or estimate the parasitics
-set spef [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
-source $root/flow/stage_parasitics.tcl
-puts "Power: window $window, parasitics $parasitics"
-
-# Read the window's activity. Only the bond pads, which the simulation leaves out, may stay without it.
-set saif $::env(POWER_SAIF)
-if {![file exists $saif]} { error "Power: $saif not found" }
-read_saif -scope spc_tb/dut $saif
-with_output_to_variable annotation { report_activity_annotation -report_unannotated }
-if {![regexp -line {^saif\s+(\d+)} $annotation -> annotated]} { error "Power: no SAIF line in the annotation report" }
-set block [ord::get_db_block]
-set missing {}
-foreach line [split $annotation "\n"] {
-  if {![regexp {^ (\S+)/(\S+)$} $line -> inst_name pin_name]} continue
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || [[$inst getMaster] getType] ne "COVER"} { lappend missing "$inst_name/$pin_name" }
-}
-if {[llength $missing]} { error "Power: [llength $missing] pins without activity, such as [lrange $missing 0 9]" }
-puts "Power: $annotated pins annotated from [file tail $saif], none missing but the bond pads"
+# Load the window as flow/power_breakdown.tcl does
+source $::env(SPC_ROOT)/flow/power_load.tcl
 
 # Sum the groups. Standard cells are the sequential, combinational and clock groups, without macros and pads.
 with_output_to_variable power_text { report_power -digits 6 }

@@ -41,6 +41,7 @@ step scan-order-check bash tests/scan_order/run.sh
 step board-settings-check bash tests/board_settings/run.sh
 step pad-list-check bash tests/pads/run.sh
 step decap-check bash tests/decap/run.sh
+step power-breakdown-check bash tests/power_breakdown/run.sh
 
 # Bench, mutants and coverage of the RTL
 step function verdict build/ci_function.log signoff run signoff/spc.toml --only lock,design,bench,coverage,mutants \
