@@ -13,9 +13,9 @@ CHECK_LAYOUT    = $(LAYOUT_TOOL) -threads $(CHECK_THREADS) -exit
 BOARD_CASES    ?= po_clk1_data10 po_clk10_data1 po_clk1_data7 po_clk7_data1 ph_edge3p0
 BOARD_CORNERS   = slow typ fast
 BOARD_RESET    ?= 2
-CHECK_TARGETS  ?= check-reset4 check-clock check-power check-board check-scan check-top-layer check-targets
+CHECK_TARGETS  ?= check-reset4 check-clock check-power check-power-breakdown check-board check-scan check-top-layer check-targets
 
-.PHONY: checks $(CHECK_TARGETS) check-stage
+.PHONY: checks $(CHECK_TARGETS) check-stage check-power-breakdown
 
 # Run every check and list the ones that failed
 checks:
@@ -85,7 +85,7 @@ $(CHECK_ACTIVITY) &: $(CHECK_NETLIST) tb/spc_tb.sv tests/cases/bench/workload.ve
     scripts/activity_main.cpp scripts/saif_window.py
 	ACTIVITY_THREADS=$(CHECK_THREADS) bash tools/workload_activity.sh $(CHECK_NETLIST) $(CHECKS_DIR)/activity
 
-check-power: $(CHECK_ACTIVITY) flow/power_report.tcl flow/stage_parasitics.tcl flow/supply_drop.tcl
+check-power: $(CHECK_ACTIVITY) flow/power_report.tcl flow/power_load.tcl flow/stage_parasitics.tcl flow/supply_drop.tcl
 	@status=0; for window in full idle; do \
 	  $(CHECK_ENV) POWER_WINDOW=$$window POWER_ODB=$(CHECK_ODB) POWER_SPEF=$(CHECK_SPEF) \
 	    POWER_SAIF=$(CHECKS_DIR)/activity/saif/$$window.saif POWER_FIGURES=$(CHECKS_DIR)/power_$$window.txt \
@@ -93,6 +93,21 @@ check-power: $(CHECK_ACTIVITY) flow/power_report.tcl flow/stage_parasitics.tcl f
 	    $(CHECK_LAYOUT) flow/power_report.tcl > $(CHECKS_DIR)/power_$$window.log 2>&1 || status=1; \
 	  grep -E "^Power: (.* window|.*annotated)|^Drop: |Error" $(CHECKS_DIR)/power_$$window.log; \
 	done; exit $$status
+
+# Power of each window by group and by unit from every instance's power, loaded as check-power loads it, then the
+# tables of both windows side by side. The groups must add up to report_power's standard cells and total.
+check-power-breakdown: $(CHECK_ACTIVITY) flow/power_breakdown.tcl flow/power_load.tcl flow/stage_parasitics.tcl \
+    scripts/power_breakdown.py
+	@status=0; for window in full idle; do \
+	  $(CHECK_ENV) POWER_WINDOW=$$window POWER_ODB=$(CHECK_ODB) POWER_SPEF=$(CHECK_SPEF) \
+	    POWER_SAIF=$(CHECKS_DIR)/activity/saif/$$window.saif POWER_INSTANCES=$(CHECKS_DIR)/power_instances_$$window.txt \
+	    $(CHECK_LAYOUT) flow/power_breakdown.tcl > $(CHECKS_DIR)/power_breakdown_$$window.log 2>&1 || status=1; \
+	  grep -E "^Breakdown: (window|.*instances and)|Error" $(CHECKS_DIR)/power_breakdown_$$window.log; \
+	done; \
+	[ $$status -eq 0 ] && python3 scripts/power_breakdown.py \
+	  --instances $(CHECKS_DIR)/power_instances_full.txt $(CHECKS_DIR)/power_instances_idle.txt \
+	  --figures '$(CHECKS_DIR)/power_breakdown_{window}.txt' --rst $(CHECKS_DIR)/power_breakdown.rst || status=1; \
+	exit $$status
 
 # Board cases of both links at both corners
 check-board: $(CHECK_ODB) flow/board_timing.tcl flow/stage_parasitics.tcl
