@@ -107,8 +107,49 @@ The table points at these measures, with the saving each can reach at most:
 
 The po_clk pad alone takes 6.67 mW in both windows, which the port activity of the testbench fixes.
 
+Clock tree sized for power
+--------------------------
+
+The first measure is the clock tree. Builds of the tree alone on the base's placement, priced with the base's
+full-load and idle activity on placement parasitics, compared the tree builder's settings (clock-tree group of
+report_power, mW):
+
+==============================================================  =========  =====  ===========
+Tree builder settings                                           Full load  Idle   Tree cells
+==============================================================  =========  =====  ===========
+Base: skew bound 0.15 ns                                        5.656      2.229  2,638
+Skew bound 0.3 ns                                               5.504      2.260  3,240
+Slew aim eased by 1/0.6 (load ratio 1.0)                        4.484      2.024  2,247
+Buffers up to sg13g2_buf_8 only                                 5.011      1.885  3,292
+==============================================================  =========  =====  ===========
+
+The eased slew aim and the smaller buffers together are the new setting (``tools/layout.mk``). A build of the flow
+with it from the base's placement through the chip GDS, and the own checks on it, gave:
+
+=================================================  =============================  =============================
+Figure                                             Base (e9532d1)                 Tree sized for power
+=================================================  =============================  =============================
+Standard-cell power, full load                     19.208 mW                      18.643 mW
+Standard-cell power, idle                          2.722 mW (14.2%)               2.440 mW (13.1%)
+Clock tree group, full load / idle                 5.090 / 1.723 mW               4.577 / 1.447 mW
+Insertion delay, slow / fast                       2.500 / 1.101 ns               2.844 / 1.202 ns
+Skew with the SRAM pins, slow / fast               0.489 / 0.220 ns               0.576 / 0.267 ns
+Flow's worst setup / hold after the routed ECO     0.000 / +0.081 ns              0.000 / +0.053 ns
+Hold buffers                                       1.23%                          1.31%
+Decap                                              1,200.0 pF                     1,200.0 pF (35,565 cells)
+Boards with a PO_DELAY setting, worst margin       550 of 550, +0.021 ns          550 of 550, +0.021 ns
+Reset setting, worst hold at 7/1 pF, slow          -0.158 ns                      -0.159 ns
+=================================================  =============================  =============================
+
+The saving is 0.565 mW at full load and 0.282 mW at idle. The slow corner's skew comes within 0.024 ns of its
+0.6 ns limit, so the tree leaves no room for later gates on its branches; the spread is set by the position link's
+registers, which sit on their own leaf at the pads and arrive earliest. Sign-off has not timed this layout.
+
 What was not run
 ----------------
 
-No whole sign-off run has been made on the base. The idle and full-load targets of release 2.0 are not reached by
-the base (idle 14.2% of full load against 15%, full load 19.208 mW against 16.3 mW).
+No whole sign-off run has been made on the base. Sign-off's timing groups ran on the base's layout
+(``--only slack,electrical,clocks``): slack 42 of 42, electrical 19 of 19 and clocks 16 of 16 passed, setup 0.000 ns
+(latch ends borrow), hold +0.053 ns (shift, fast). Sign-off's power item gave 14.613 mW (release 1.2: 14.452 mW;
+release 2.0's goal 13.0 mW), of which the pads take 6.314 mW. The idle and full-load targets of release 2.0 are not reached by
+the base, nor by the tree sized for power (full load 18.643 mW against 16.3 mW; idle 13.1% meets the ratio).

@@ -31,4 +31,6 @@ release 1.0, c7c1d96  sign-off, OPEN         0.000   0.000   +0.034  0 (367)   0
 ECO of c7c1d96        sign-off, FAIL         0.000   0.000   +0.032  0         n/a     1,218,150   ``09-release-1.1.rst``
 release 1.1, f251cf5  sign-off, OPEN         0.000   0.000   +0.032  0         0       1,218,150   ``09-release-1.1.rst``
 release 1.2, 993c4e4  sign-off, OPEN         0.000   0.000   +0.032  0         0       1,218,150   ``10-release-1.2.rst``
+release 2.0 base      sign-off timing, PASS  0.000   0.000   +0.053  0         n/a     1,214,701   ``11-release-2.0-base.rst``
+tree sized for power  own checks             0.000   0.000   +0.053  0         n/a     1,205,342   ``11-release-2.0-base.rst``
 ====================  =====================  ======  ======  ======  ========  ======  ==========  ==========================
