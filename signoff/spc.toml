@@ -141,3 +141,9 @@ reason = "rst_n asserts every reset at once; clk and ph_clk release it through s
 [[timing.offset]]
 name = ["u_core.u_ph_rx.fall_*", "u_core.u_spi.spi_miso*"]
 reason = "falling-edge capture and launch registers of the phase link and SPI, clocked through the input pad's slower falling edge"
+
+# Release 2.0: sign-off's power over the workload 10% below release 1.2's 14.452 mW. Memories count here and in no
+# standard-cell target.
+[[goal]]
+figure = "power_mw"
+max = 13.0
