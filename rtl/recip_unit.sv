@@ -16,6 +16,7 @@ module recip_unit (
 );
 
   logic [2:0]  step;
+  logic [31:0] taken;
   logic        flag_q;
   logic [4:0]  zeros;
   logic [31:0] normalised;
@@ -33,16 +34,20 @@ module recip_unit (
   logic [25:0] x2_plus_one;
   logic [23:0] quotient;
 
+  // Take the pivot only with its start pulse, because the lane's result
+  // that carries it changes with every term
+  assign taken = start ? pivot : 32'd0;
+
   // Normalise the pivot as it arrives
   always_comb begin
     zeros = 5'd31;
     for (int b = 0; b < 32; b++) begin
-      if (pivot[b])
+      if (taken[b])
         zeros = 5'(31 - b);
     end
   end
 
-  assign normalised = pivot << zeros;
+  assign normalised = taken << zeros;
 
   // Look up the seed of the first Newton-Raphson step
   always_comb begin
@@ -153,8 +158,8 @@ module recip_unit (
         3'd0: begin
           if (start) begin
             step     <= 3'd1;
-            flag_q   <= $signed(pivot) <= $signed(threshold) || $signed(pivot) < 32'sd512;
-            window_q <= !($signed(pivot) <= $signed(threshold) || $signed(pivot) < 32'sd512) && zeros <= 5'd14;
+            flag_q   <= $signed(taken) <= $signed(threshold) || $signed(taken) < 32'sd512;
+            window_q <= !($signed(taken) <= $signed(threshold) || $signed(taken) < 32'sd512) && zeros <= 5'd14;
           end
         end
         3'd5: begin

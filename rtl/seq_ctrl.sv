@@ -37,7 +37,9 @@ module seq_ctrl #(
   output logic [6:0]             rf_ld_addr,
   output logic [31:0]            rf_ld_data,
   output logic [LANES-1:0][6:0]  rf_a_addr,
+  output logic [LANES-1:0]       rf_a_read,
   output logic [6:0]             rf_b_addr,
+  output logic                   rf_b_read,
   input  logic [31:0]            rf_b_data,
 
   // lanes
@@ -222,6 +224,7 @@ module seq_ctrl #(
   logic [6:0]           delta_base;
 
   logic                 issue_ready;
+  logic [LANES-1:0]     lane_ready;
   logic                 hazard;
   logic                 stall;
   logic                 issue;
@@ -642,6 +645,13 @@ module seq_ctrl #(
   assign advance     = lane_step && !draining && lead_active && (cal_step || !stall);
 
   assign lane_valid  = issue ? gen_valid : '0;
+
+  // Mark the slots whose operands a lane may take. A stalled slot counts, so
+  // that these enables stay clear of the hazard check, and it repeats the
+  // operands of its issue.
+  assign lane_ready  = issue_ready ? gen_valid : '0;
+  assign rf_a_read   = lane_ready & ~gen_cal;
+  assign rf_b_read   = (|lane_ready && gen_b_source == B_RF) || step == S_LOAD || step == S_OUT || step == S_SEND;
   assign lane_first  = gen_first;
   assign lane_last   = gen_last;
   assign lane_write  = gen_write;
@@ -694,11 +704,16 @@ module seq_ctrl #(
     endcase
   end
 
-  // Select operand B for the multiply stage
+  // Select operand B for the multiply stage. It changes only in a slot that
+  // may issue and is set to one outside the lane steps, so that the lanes'
+  // multipliers stay still between terms.
   always_ff @(posedge clk) begin
-    b_source_q <= gen_b_source;
-    b_mode_q   <= gen_b_mode;
-    piece_q    <= piece_value;
+    if (issue_ready || !lane_step) begin
+      b_source_q <= gen_b_source;
+      b_mode_q   <= gen_b_mode;
+    end
+    if (issue_ready)
+      piece_q <= piece_value;
   end
 
   always_comb begin
@@ -748,17 +763,24 @@ module seq_ctrl #(
     end
   end
 
+  // Move each destination only behind a result that needs it
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (lane_valid[l] && gen_first[l])
         open_dest[l] <= gen_dest[l];
-      mul_dest[l] <= gen_dest[l];
+      if (lane_ready[l])
+        mul_dest[l] <= gen_dest[l];
+      if (mul_pending[l])
+        acc_dest[l] <= mul_dest[l];
+      if (acc_pending[l])
+        wb_dest[l] <= acc_dest[l];
     end
-    mul_pair <= gen_base[2:1];
-    acc_dest <= mul_dest;
-    wb_dest  <= acc_dest;
-    acc_pair <= mul_pair;
-    wb_pair  <= acc_pair;
+    if (lane_ready[0])
+      mul_pair <= gen_base[2:1];
+    if (mul_capture)
+      acc_pair <= mul_pair;
+    if (acc_capture)
+      wb_pair <= acc_pair;
   end
 
   assign recip_start     = wb_pivot;
@@ -978,17 +1000,21 @@ module seq_ctrl #(
         model_write <= model_write - 3'd1;
       end
 
-      // Calibration-step pipeline
+      // Calibration-step pipeline, moving only with a valid slot
       pipe1_valid <= cal_step && advance;
-      pipe1_base  <= base;
-      pipe1_term  <= term;
-      pipe1_pair  <= pair;
-      pipe1_sub   <= sub;
       pipe2_valid <= pipe1_valid;
-      pipe2_base  <= pipe1_base;
-      pipe2_term  <= pipe1_term;
-      pipe2_pair  <= pipe1_pair;
-      pipe2_sub   <= pipe1_sub;
+      if (cal_step && advance) begin
+        pipe1_base <= base;
+        pipe1_term <= term;
+        pipe1_pair <= pair;
+        pipe1_sub  <= sub;
+      end
+      if (pipe1_valid) begin
+        pipe2_base <= pipe1_base;
+        pipe2_term <= pipe1_term;
+        pipe2_pair <= pipe1_pair;
+        pipe2_sub  <= pipe1_sub;
+      end
 
       // Lead counters
       if (advance) begin
@@ -1167,7 +1193,9 @@ module seq_ctrl #(
     end else if (step == S_LOAD && count == 5'd0) begin
       cal_req  = 1'b1;
       cal_addr = C_THRESHOLD;
-    end else if (cal_step && advance) begin
+    end else if (cal_step && advance && (step != S_START || term == 5'd2 || term == 5'd3)) begin
+      // Read for the start step's third and fourth terms only, because its
+      // other terms take no calibration word
       cal_req = 1'b1;
     end
   end

@@ -113,8 +113,10 @@ module spc_core #(
   logic [6:0]             rf_ld_addr;
   logic [31:0]            rf_ld_data;
   logic [LANES-1:0][6:0]  rf_a_addr;
+  logic [LANES-1:0]       rf_a_read;
   logic [LANES-1:0][31:0] rf_a_data;
   logic [6:0]             rf_b_addr;
+  logic                   rf_b_read;
   logic [31:0]            rf_b_data;
   logic [LANES-1:0]       lane_valid;
   logic [LANES-1:0]       lane_first;
@@ -308,7 +310,9 @@ module spc_core #(
     .rf_ld_addr      (rf_ld_addr),
     .rf_ld_data      (rf_ld_data),
     .rf_a_addr       (rf_a_addr),
+    .rf_a_read       (rf_a_read),
     .rf_b_addr       (rf_b_addr),
+    .rf_b_read       (rf_b_read),
     .rf_b_data       (rf_b_data),
     .lane_valid      (lane_valid),
     .lane_first      (lane_first),
@@ -346,8 +350,10 @@ module spc_core #(
     .clk     (clk_solver),
     .test_en (test_mode),
     .a_addr  (rf_a_addr),
+    .a_read  (rf_a_read),
     .a_data  (rf_a_data),
     .b_addr  (rf_b_addr),
+    .b_read  (rf_b_read),
     .b_data  (rf_b_data),
     .w_en    (lane_wb_we),
     .w_addr  (lane_wb_addr),
@@ -424,24 +430,26 @@ module spc_core #(
 
   for (genvar axis = 0; axis < 8; axis++) begin : g_prof
     sram_512x32 u_prof (
-      .clk   (clk_map),
-      .rst_n (rst_clk_n),
-      .req   (prof_req[axis]),
-      .we    (prof_we[axis]),
-      .addr  (prof_addr),
-      .wdata (prof_wdata),
-      .rdata (prof_rdata_flat[32*axis +: 32])
+      .clk     (clk_map),
+      .rst_n   (rst_clk_n),
+      .test_en (test_mode),
+      .req     (prof_req[axis]),
+      .we      (prof_we[axis]),
+      .addr    (prof_addr),
+      .wdata   (prof_wdata),
+      .rdata   (prof_rdata_flat[32*axis +: 32])
     );
   end
 
   sram_64x64 u_cal (
-    .clk   (clk_solver),
-    .rst_n (rst_clk_n),
-    .req   (cal_req),
-    .we    (cal_we),
-    .addr  (cal_addr),
-    .wdata (cal_wdata),
-    .rdata (cal_rdata)
+    .clk     (clk_solver),
+    .rst_n   (rst_clk_n),
+    .test_en (test_mode),
+    .req     (cal_req),
+    .we      (cal_we),
+    .addr    (cal_addr),
+    .wdata   (cal_wdata),
+    .rdata   (cal_rdata)
   );
 
 endmodule

@@ -3,6 +3,7 @@
 module sram_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        req,
   input  logic        we,
   input  logic [8:0]  addr,
@@ -15,6 +16,8 @@ module sram_512x32 (
   logic [8:0]  addr_q;
   logic [31:0] wdata_q;
   logic        read_q;
+  logic        clk_access;
+  logic        clk_read;
   logic [31:0] dout;
 
   // Register every macro input
@@ -25,7 +28,15 @@ module sram_512x32 (
       req_q <= req;
   end
 
-  always_ff @(posedge clk) begin
+  // Hold the address and data pins between accesses
+  icg u_icg_access (
+    .clk     (clk),
+    .en      (req),
+    .test_en (test_en),
+    .gclk    (clk_access)
+  );
+
+  always_ff @(posedge clk_access) begin
     we_q    <= we;
     addr_q  <= addr;
     wdata_q <= wdata;
@@ -59,7 +70,14 @@ module sram_512x32 (
       read_q <= req_q & ~we_q;
   end
 
-  always_ff @(posedge clk) begin
+  icg u_icg_read (
+    .clk     (clk),
+    .en      (read_q),
+    .test_en (test_en),
+    .gclk    (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
     if (read_q)
       rdata <= dout;
   end

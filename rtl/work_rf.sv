@@ -7,8 +7,10 @@ module work_rf #(
   input  logic                   test_en,
 
   input  logic [LANES-1:0][6:0]  a_addr,
+  input  logic [LANES-1:0]       a_read,
   output logic [LANES-1:0][31:0] a_data,
   input  logic [6:0]             b_addr,
+  input  logic                   b_read,
   output logic [31:0]            b_data,
 
   input  logic [LANES-1:0]       w_en,
@@ -24,14 +26,34 @@ module work_rf #(
   localparam int PORTS = LANES + 1;
 
   logic [WORDS-1:0][31:0] mem;
+  logic [PORTS-1:0][6:0]  port_addr;
+  logic [PORTS-1:0]       port_read;
+  logic [PORTS-1:0][6:0]  held_addr;
   logic [PORTS-1:0][6:0]  read_addr;
   logic [PORTS-1:0][31:0] read_data;
+  logic [PORTS-1:0][31:0] port_data;
+  logic [LANES-1:0][31:0] write_data;
 
   // Read ports: lane ports first, then the broadcast port
   for (genvar k = 0; k < LANES; k++) begin : g_read_addr
-    assign read_addr[k] = a_addr[k];
+    assign port_addr[k] = a_addr[k];
+    assign port_read[k] = a_read[k];
   end
-  assign read_addr[LANES] = b_addr;
+  assign port_addr[LANES] = b_addr;
+  assign port_read[LANES] = b_read;
+
+  // Hold each port's last address while its read is unused, so that the
+  // multiplexer tree and the read register stay still. The read register
+  // keeps its plain clock, because it starts the lanes' multiplier paths.
+  for (genvar k = 0; k < PORTS; k++) begin : g_hold
+    assign read_addr[k] = port_read[k] ? port_addr[k] : held_addr[k];
+
+    always_ff @(posedge clk) begin
+      if (port_read[k])
+        held_addr[k] <= port_addr[k];
+      port_data[k] <= read_data[k];
+    end
+  end
 
   // Read each port through a tree of 4:1 multiplexer cells
   for (genvar k = 0; k < PORTS; k++) begin : g_port
@@ -73,11 +95,15 @@ module work_rf #(
     assign read_data[k] = read_addr[k][6] ? (read_addr[k][4] ? level2[5] : level2[4]) : level3;
   end
 
-  // Register the read ports
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++)
-      a_data[k] <= read_data[k];
-    b_data <= read_data[LANES];
+  for (genvar k = 0; k < LANES; k++) begin : g_read_data
+    assign a_data[k] = port_data[k];
+  end
+  assign b_data = port_data[LANES];
+
+  // Show a lane's result to the word multiplexers only while it is written,
+  // because every word's multiplexer sees every lane
+  for (genvar k = 0; k < LANES; k++) begin : g_write_data
+    assign write_data[k] = w_en[k] ? w_data[k] : 32'd0;
   end
 
   // Store each word on its own gated clock
@@ -90,13 +116,15 @@ module work_rf #(
     logic             clk_word;
     logic [31:0]      value;
 
-    // Decode the writers of this word; two in one cycle never happen
+    // Decode the writers of this word; two in one cycle never happen. A word
+    // that is not written selects the last input, which the load port holds
+    // still between loads, so its multiplexer does not follow the lanes.
     always_comb begin
-      sel = 2'd0;
+      sel = 2'd3;
       for (int k = 0; k < LANES; k++) begin
         lane_hit[k] = w_en[k] && w_addr[k] == 7'(w);
         if (lane_hit[k])
-          sel = sel | 2'(k);
+          sel = 2'(k);
       end
       load_hit = ld_en && ld_addr == 7'(w);
       if (LANES < 4 && load_hit)
@@ -105,9 +133,9 @@ module work_rf #(
 
     if (LANES < 4) begin : g_select
       solver_mux4 u_mux (
-        .d0  (w_data[0]),
-        .d1  (w_data[1]),
-        .d2  (LANES > 2 ? w_data[LANES-1] : ld_data),
+        .d0  (write_data[0]),
+        .d1  (write_data[1]),
+        .d2  (LANES > 2 ? write_data[LANES-1] : ld_data),
         .d3  (ld_data),
         .sel (sel),
         .y   (lane_value)
@@ -115,10 +143,10 @@ module work_rf #(
       assign next = lane_value;
     end else begin : g_select
       solver_mux4 u_mux (
-        .d0  (w_data[0]),
-        .d1  (w_data[1]),
-        .d2  (w_data[2]),
-        .d3  (w_data[LANES-1]),
+        .d0  (write_data[0]),
+        .d1  (write_data[1]),
+        .d2  (write_data[2]),
+        .d3  (write_data[LANES-1]),
         .sel (sel),
         .y   (lane_value)
       );

@@ -110,6 +110,7 @@ module map_tb;
     sram_512x32 u_prof (
       .clk   (clk_map),
       .rst_n (rst_n),
+      .test_en (1'b0),
       .req   (prof_req[i]),
       .we    (prof_we[i]),
       .addr  (prof_addr),

@@ -52,6 +52,8 @@ module solver_tb;
   logic [6:0]             rf_ld_addr;
   logic [31:0]            rf_ld_data;
   logic [LANES-1:0][6:0]  rf_a_addr;
+  logic [LANES-1:0]       rf_a_read;
+  logic                   rf_b_read;
   logic [LANES-1:0][31:0] rf_a_data;
   logic [6:0]             rf_b_addr;
   logic [31:0]            rf_b_data;
@@ -116,7 +118,9 @@ module solver_tb;
     .rf_ld_addr      (rf_ld_addr),
     .rf_ld_data      (rf_ld_data),
     .rf_a_addr       (rf_a_addr),
+    .rf_a_read       (rf_a_read),
     .rf_b_addr       (rf_b_addr),
+    .rf_b_read       (rf_b_read),
     .rf_b_data       (rf_b_data),
     .lane_valid      (lane_valid),
     .lane_first      (lane_first),
@@ -152,8 +156,10 @@ module solver_tb;
     .clk     (clk_solver),
     .test_en (1'b0),
     .a_addr  (rf_a_addr),
+    .a_read  (rf_a_read),
     .a_data  (rf_a_data),
     .b_addr  (rf_b_addr),
+    .b_read  (rf_b_read),
     .b_data  (rf_b_data),
     .w_en    (wb_we),
     .w_addr  (wb_addr),
@@ -201,6 +207,7 @@ module solver_tb;
   sram_64x64 u_cal (
     .clk   (clk_solver),
     .rst_n (rst_n),
+    .test_en (1'b0),
     .req   (cal_req),
     .we    (cal_we),
     .addr  (cal_addr),
