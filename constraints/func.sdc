@@ -100,6 +100,10 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports sync]
 set_false_path -hold -from [get_ports sync]
 
+# spi_cs_n is asynchronous to clk and enters the register clock's request through its synchroniser
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]
+
 # FIFO write pointer into clk, Gray coded, so its bits must arrive within one clk period of each other
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_ph_rx.wr_gray*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_core.u_ph_rx.wr_gray*}] -to [get_clocks clk]

@@ -15,9 +15,15 @@ module clk_rst (
   input  logic cal_access_pending,
   input  logic map_clk_req,
   input  logic prof_access_pending,
+  input  logic rx_clk_req,
+  input  logic csr_clk_req,
+  input  logic po_clk_req,
   output logic clk_aon,
   output logic clk_solver,
   output logic clk_map,
+  output logic clk_rx,
+  output logic clk_csr,
+  output logic clk_po,
   output logic ph_clk_int,
   output logic spi_clk_int,
   output logic rst_clk_n,
@@ -58,6 +64,28 @@ module clk_rst (
     .en      (map_clk_req | prof_access_pending),
     .test_en (test_mode),
     .gclk    (clk_map)
+  );
+
+  // Gate the idle groups of the always-on branch at the root
+  icg u_icg_rx (
+    .clk     (clk),
+    .en      (rx_clk_req),
+    .test_en (test_mode),
+    .gclk    (clk_rx)
+  );
+
+  icg u_icg_csr (
+    .clk     (clk),
+    .en      (csr_clk_req),
+    .test_en (test_mode),
+    .gclk    (clk_csr)
+  );
+
+  icg u_icg_po (
+    .clk     (clk),
+    .en      (po_clk_req),
+    .test_en (test_mode),
+    .gclk    (clk_po)
   );
 
   // Replace the link clocks by clk in test mode

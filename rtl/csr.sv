@@ -2,7 +2,10 @@
 
 module csr (
   input  logic         clk,
+  input  logic         clk_csr,
   input  logic         rst_n,
+  input  logic         request_open,
+  output logic         csr_clk_req,
   input  logic         reg_wr,
   input  logic [6:0]   reg_addr,
   input  logic [31:0]  reg_wdata,
@@ -95,8 +98,14 @@ module csr (
   assign po_soft_rst     = ctrl[3];
   assign sent_valid      = po_words_flat[200];
 
+  // Open the register clock for a host request, for every event that
+  // changes a register behind it, and in reset. Events, irq and the access
+  // flag stay on the ungated clock.
+  assign csr_clk_req = request_open | mem_req | rx_frame_ok | rx_frame_err | seq_overrun | po_sent | sync_pulse |
+                       rx_soft_rst | solver_soft_rst | ~rst_n;
+
   // Write the plain registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_csr or negedge rst_n) begin
     if (!rst_n) begin
       ctrl         <= 4'd0;
       irq_mask     <= 7'd0;
@@ -117,7 +126,7 @@ module csr (
 
   // Position link delay setting. Only rst_n resets it, so that a board's setting survives PO_RST and the
   // soft resets.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_csr or negedge rst_n) begin
     if (!rst_n)
       po_delay <= PO_DELAY_RESET;
     else if (reg_wr && reg_addr == ADDR_PO_DELAY)
@@ -154,20 +163,25 @@ module csr (
   assign mem_done    = mem_req & mem_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       mem_req <= 1'b0;
+    else if (mem_start)
+      mem_req <= 1'b1;
+    else if (mem_done)
+      mem_req <= 1'b0;
+  end
+
+  always_ff @(posedge clk_csr or negedge rst_n) begin
+    if (!rst_n) begin
       mem_sel <= 4'd0;
       mem_we  <= 1'b0;
     end else if (mem_start) begin
-      mem_req <= 1'b1;
       mem_sel <= mem_addr_reg[12:9];
       mem_we  <= reg_wdata[1];
-    end else if (mem_done) begin
-      mem_req <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_csr) begin
     if (mem_start) begin
       mem_addr  <= mem_addr_reg[8:0];
       mem_wdata <= {mem_wdata1, mem_wdata0};
@@ -178,7 +192,7 @@ module csr (
   assign cal_access_pending  = mem_req & (mem_sel == CAL_MEMORY);
 
   // Keep the read word, with no upper half for a profile
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_csr or negedge rst_n) begin
     if (!rst_n) begin
       mem_rdata0 <= 32'd0;
       mem_rdata1 <= 32'd0;
@@ -209,7 +223,7 @@ module csr (
   end
 
   // Count frames, errors, solutions and overruns
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_csr or negedge rst_n) begin
     if (!rst_n) begin
       frames       <= 32'd0;
       frame_errors <= 32'd0;
@@ -237,14 +251,17 @@ module csr (
 
   // Time the sync edge
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       cycle_count <= 32'd0;
-      sync_time   <= 32'd0;
-    end else begin
+    else
       cycle_count <= cycle_count + 32'd1;
-      if (sync_pulse)
-        sync_time <= cycle_count;
-    end
+  end
+
+  always_ff @(posedge clk_csr or negedge rst_n) begin
+    if (!rst_n)
+      sync_time <= 32'd0;
+    else if (sync_pulse)
+      sync_time <= cycle_count;
   end
 
   // Select the read word

@@ -7,7 +7,9 @@ module ph_rx (
   input  logic         ph_frame,
   input  logic         test_mode,
   input  logic         clk,
+  input  logic         clk_rx,
   input  logic         rst_n,
+  output logic         rx_clk_req,
   output logic [359:0] rx_len_flat,
   output logic         rx_frame_ok,
   output logic         rx_frame_err
@@ -55,6 +57,7 @@ module ph_rx (
   logic [3:0]  wr_gray_clk;
   logic        pop;
   logic        popped;
+  logic        reading;
   logic [33:0] entry;
   logic        entry_last;
   logic        entry_first;
@@ -242,7 +245,23 @@ module ph_rx (
       popped <= pop;
   end
 
-  always_ff @(posedge clk) begin
+  // Keep the receiver clock open from a frame's first word until its end
+  // entry has been counted. The request holds pop itself, so the edge that
+  // takes the first word passes, and the read pointer moves only on edges
+  // that pass. The clock is open in reset too, because a simulator that sees
+  // no falling reset edge resets a flop only at its clock edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reading <= 1'b0;
+    else if (pop)
+      reading <= 1'b1;
+    else if (popped && entry_last)
+      reading <= 1'b0;
+  end
+
+  assign rx_clk_req = pop | reading | ~rst_n;
+
+  always_ff @(posedge clk_rx) begin
     if (pop)
       entry <= fifo[rd_bin[2:0]];
   end
@@ -266,7 +285,7 @@ module ph_rx (
 
   // Count words, stopping at 10 for a frame with too many. A first word
   // that finds a frame unfinished rejects it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_rx or negedge rst_n) begin
     if (!rst_n)
       word_count <= 4'd0;
     else if (popped && entry_last)
@@ -275,18 +294,24 @@ module ph_rx (
       word_count <= stage_index + 4'd1;
   end
 
-  // Pulse the outcome and mark the first frame
+  // Pulse the outcome on the ungated clock, because each pulse ends in the
+  // cycle after the gate closes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_frame_ok  <= 1'b0;
       rx_frame_err <= 1'b0;
-      primed       <= 1'b0;
     end else begin
       rx_frame_ok  <= accept;
       rx_frame_err <= reject;
-      if (accept)
-        primed <= 1'b1;
     end
+  end
+
+  // Mark the first frame
+  always_ff @(posedge clk_rx or negedge rst_n) begin
+    if (!rst_n)
+      primed <= 1'b0;
+    else if (accept)
+      primed <= 1'b1;
   end
 
   // Unwrap each word as it arrives into a candidate length. Each axis
@@ -311,7 +336,7 @@ module ph_rx (
 
   // Keep the candidate, or the offset of a first frame
   for (genvar i = 0; i < 9; i++) begin : g_axis
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_rx) begin
       if (data_pop && stage_index == 4'(i))
         candidate[i] <= primed ? {unwrap_high, unwrap_low} : {8'd0, 32'd0 - entry[31:0]};
       if (accept && !primed)
@@ -319,7 +344,7 @@ module ph_rx (
     end
 
     // Commit every axis in one edge
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_rx or negedge rst_n) begin
       if (!rst_n)
         length[i] <= 40'd0;
       else if (accept)

@@ -2,6 +2,7 @@
 
 module po_tx (
   input  logic         clk,
+  input  logic         clk_po,
   input  logic         rst_n,
   input  logic         po_rst_n,
   input  logic         po_tick,
@@ -17,7 +18,8 @@ module po_tx (
   output logic [7:0]   po_data,
   output logic         po_frame,
   output logic         po_sent,
-  output logic [223:0] po_words_flat
+  output logic [223:0] po_words_flat,
+  output logic         po_clk_req
 );
 
   localparam logic [4:0] GAP_SLOT = 5'd28;
@@ -43,9 +45,14 @@ module po_tx (
   assign load         = po_tick & ~sending & queued;
   assign sequence_now = sync_pulse ? 8'd0 : sequence_count;
 
+  // Open the framing clock for every event that changes a register behind
+  // it, and in reset
+  assign po_clk_req = sol_valid | error_event | sync_pulse | po_sent | (po_tick & (sending | queued)) |
+                      ~po_rst_n | ~rst_n;
+
   // Queue one solution. A solution that arrives while one is queued
   // replaces it and keeps its error flag.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_po) begin
     if (sol_valid) begin
       queue_pose   <= sol_pose_flat;
       queue_status <= {error_seen | error_event | (queued & ~load & queue_status[10]),
@@ -53,7 +60,7 @@ module po_tx (
     end
   end
 
-  always_ff @(posedge clk or negedge po_rst_n) begin
+  always_ff @(posedge clk_po or negedge po_rst_n) begin
     if (!po_rst_n) begin
       queued     <= 1'b0;
       error_seen <= 1'b0;
@@ -70,7 +77,7 @@ module po_tx (
   end
 
   // Step through the frame, one byte a tick, then one idle byte
-  always_ff @(posedge clk or negedge po_rst_n) begin
+  always_ff @(posedge clk_po or negedge po_rst_n) begin
     if (!po_rst_n) begin
       sending        <= 1'b0;
       byte_index     <= 5'd0;
@@ -94,7 +101,7 @@ module po_tx (
   end
 
   // Keep the frame being sent, which is also the last solution sent
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_po or negedge rst_n) begin
     if (!rst_n) begin
       frame_pose     <= 192'd0;
       frame_sequence <= 8'd0;
@@ -129,7 +136,9 @@ module po_tx (
   end
 
   // Drive the link. Clock, data and frame registers all change on the
-  // clk edge after a tick, so the port sees po_clk's own phase.
+  // clk edge after a tick, so the port sees po_clk's own phase. They stay
+  // on the ungated clock with po_clk's register and hold by enable, because
+  // the board settings rest on no skew between them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       po_clk   <= 1'b0;

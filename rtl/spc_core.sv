@@ -27,6 +27,9 @@ module spc_core #(
   logic clk_aon;
   logic clk_solver;
   logic clk_map;
+  logic clk_rx;
+  logic clk_csr;
+  logic clk_po;
   logic ph_clk_int;
   logic spi_clk_int;
   logic rst_clk_n;
@@ -53,6 +56,10 @@ module spc_core #(
   logic seq_overrun;
   logic prof_access_pending;
   logic cal_access_pending;
+  logic rx_clk_req;
+  logic csr_clk_req;
+  logic po_clk_req;
+  logic request_open;
 
   // Register access
   logic        reg_wr;
@@ -166,9 +173,15 @@ module spc_core #(
     .cal_access_pending  (cal_access_pending),
     .map_clk_req         (map_clk_req),
     .prof_access_pending (prof_access_pending),
+    .rx_clk_req          (rx_clk_req),
+    .csr_clk_req         (csr_clk_req),
+    .po_clk_req          (po_clk_req),
     .clk_aon             (clk_aon),
     .clk_solver          (clk_solver),
     .clk_map             (clk_map),
+    .clk_rx              (clk_rx),
+    .clk_csr             (clk_csr),
+    .clk_po              (clk_po),
     .ph_clk_int          (ph_clk_int),
     .spi_clk_int         (spi_clk_int),
     .rst_clk_n           (rst_clk_n),
@@ -191,7 +204,9 @@ module spc_core #(
     .ph_frame     (ph_frame),
     .test_mode    (test_mode),
     .clk          (clk_aon),
+    .clk_rx       (clk_rx),
     .rst_n        (rst_rx_n),
+    .rx_clk_req   (rx_clk_req),
     .rx_len_flat  (rx_len_flat),
     .rx_frame_ok  (rx_frame_ok),
     .rx_frame_err (rx_frame_err)
@@ -202,10 +217,13 @@ module spc_core #(
     .rst_spi_n      (rst_spi_n),
     .rst_spi_cs_n   (rst_spi_cs_n),
     .rst_spi_hold_n (rst_spi_hold_n),
+    .spi_cs_n       (spi_cs_n),
     .spi_mosi       (spi_mosi),
     .spi_miso       (spi_miso),
     .clk            (clk_aon),
+    .clk_csr        (clk_csr),
     .rst_n          (rst_clk_n),
+    .request_open   (request_open),
     .reg_wr         (reg_wr),
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
@@ -214,7 +232,10 @@ module spc_core #(
 
   csr u_csr (
     .clk                 (clk_aon),
+    .clk_csr             (clk_csr),
     .rst_n               (rst_clk_n),
+    .request_open        (request_open),
+    .csr_clk_req         (csr_clk_req),
     .reg_wr              (reg_wr),
     .reg_addr            (reg_addr),
     .reg_wdata           (reg_wdata),
@@ -252,6 +273,7 @@ module spc_core #(
 
   po_tx u_po_tx (
     .clk           (clk_aon),
+    .clk_po        (clk_po),
     .rst_n         (rst_clk_n),
     .po_rst_n      (rst_po_n),
     .po_tick       (po_tick),
@@ -267,7 +289,8 @@ module spc_core #(
     .po_data       (po_launch_data),
     .po_frame      (po_launch_frame),
     .po_sent       (po_sent),
-    .po_words_flat (po_words_flat)
+    .po_words_flat (po_words_flat),
+    .po_clk_req    (po_clk_req)
   );
 
   // Delay po_clk against the data by the host's setting, between the launch registers and the pads

@@ -5,10 +5,13 @@ module spi_if (
   input  logic        rst_spi_n,
   input  logic        rst_spi_cs_n,
   input  logic        rst_spi_hold_n,
+  input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
   input  logic        clk,
+  input  logic        clk_csr,
   input  logic        rst_n,
+  output logic        request_open,
   output logic        reg_wr,
   output logic [6:0]  reg_addr,
   output logic [31:0] reg_wdata,
@@ -34,6 +37,7 @@ module spi_if (
   logic        response_ready;
   logic        data_phase;
   logic        req_clk;
+  logic        cs_n_clk;
   logic        req_seen;
   logic        req_new;
   logic        taken_valid;
@@ -143,9 +147,23 @@ module spi_if (
 
   assign req_new = req_clk ^ req_seen;
 
+  // Bring spi_cs_n into clk, so that the register clock opens from the
+  // synchronised start of a transaction, well ahead of its request
+  sync2 #(.RESET_VALUE(1'b1)) u_sync_cs (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (spi_cs_n),
+    .q     (cs_n_clk)
+  );
+
+  // Keep the register clock open from the synchronised fall of spi_cs_n,
+  // and while a request is taken and served, which can end after spi_cs_n
+  // has risen
+  assign request_open = ~cs_n_clk | req_new | taken_valid;
+
   // Copy the held request into clk registers, so that the register
   // decode starts at clk registers and not at the crossing
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_csr) begin
     if (req_new) begin
       taken_write <= req_write;
       taken_addr  <= req_addr;
@@ -163,15 +181,19 @@ module spi_if (
       req_seen   <= 1'b0;
       taken_valid  <= 1'b0;
       ack_toggle <= 1'b0;
-      read_data  <= 32'd0;
     end else begin
       req_seen  <= req_clk;
       taken_valid <= req_new;
       if (taken_valid)
         ack_toggle <= req_seen;
-      if (taken_valid && !taken_write)
-        read_data <= reg_rdata;
     end
+  end
+
+  always_ff @(posedge clk_csr or negedge rst_n) begin
+    if (!rst_n)
+      read_data <= 32'd0;
+    else if (taken_valid && !taken_write)
+      read_data <= reg_rdata;
   end
 
 endmodule

@@ -103,8 +103,8 @@ reason = "lockup latches where a scan chain changes clock branch, edge or clock,
 # Clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
-from = ["sync"]
-reason = "an asynchronous pin into its two-flop synchroniser"
+from = ["sync", "spi_cs_n"]
+reason = "asynchronous pins into their two-flop synchronisers: sync, and spi_cs_n for the register clock's request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -141,6 +141,21 @@ reason = "rst_n asserts every reset at once; clk and ph_clk release it through s
 [[timing.offset]]
 name = ["u_core.u_ph_rx.fall_*", "u_core.u_spi.spi_miso*"]
 reason = "falling-edge capture and launch registers of the phase link and SPI, clocked through the input pad's slower falling edge"
+
+# Scenario runs of the chip testbench beside the locked runs: SPI traffic through a sample, irq in idle, soft and pin
+# resets, receiver wake-ups and PO_DELAY writes, which the locked vectors leave out and the clock gates of release
+# 2.0 must pass. tests/gen/gen_power.py writes their vectors; tests/power/run.sh compares their figures too.
+[[extra_bench]]
+top = "spc_tb"
+files = ["tb/spc_tb.sv"]
+plusargs = [
+  "+test=csr_traffic +vectors=tests/cases/power/csr_traffic.vec +verilator+rand+reset+2 +verilator+seed+41",
+  "+test=csr_idle +vectors=tests/cases/power/csr_idle.vec +verilator+rand+reset+2 +verilator+seed+42",
+  "+test=soft_resets +vectors=tests/cases/power/soft_resets.vec +verilator+rand+reset+2 +verilator+seed+43",
+  "+test=pin_resets +vectors=tests/cases/power/pin_resets.vec +verilator+rand+reset+2 +verilator+seed+44",
+  "+test=rx_wake +vectors=tests/cases/power/rx_wake.vec +verilator+rand+reset+2 +verilator+seed+45",
+  "+test=po_link +vectors=tests/cases/power/po_link.vec +verilator+rand+reset+2 +verilator+seed+46",
+]
 
 # Release 2.0: sign-off's power over the workload 10% below release 1.2's 14.452 mW. Memories count here and in no
 # standard-cell target.

@@ -18,6 +18,8 @@ module ph_rx_tb;
   wire          clk_aon;
   wire          clk_solver;
   wire          clk_map;
+  wire          rx_clk_req;
+  wire          clk_rx;
   wire          ph_clk_int;
   wire          spi_clk_int;
   wire          rst_clk_n;
@@ -70,7 +72,11 @@ module ph_rx_tb;
     .prof_access_pending (1'b0),
     .clk_aon             (clk_aon),
     .clk_solver          (clk_solver),
+    .rx_clk_req          (rx_clk_req),
+    .csr_clk_req         (1'b0),
+    .po_clk_req          (1'b0),
     .clk_map             (clk_map),
+    .clk_rx              (clk_rx),
     .ph_clk_int          (ph_clk_int),
     .spi_clk_int         (spi_clk_int),
     .rst_clk_n           (rst_clk_n),
@@ -93,7 +99,9 @@ module ph_rx_tb;
     .ph_frame     (ph_frame),
     .test_mode    (1'b0),
     .clk          (clk_aon),
+    .clk_rx       (clk_rx),
     .rst_n        (rst_rx_n),
+    .rx_clk_req   (rx_clk_req),
     .rx_len_flat  (rx_len_flat),
     .rx_frame_ok  (rx_frame_ok),
     .rx_frame_err (rx_frame_err)

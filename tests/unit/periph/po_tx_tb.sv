@@ -18,6 +18,8 @@ module po_tx_tb;
   wire          clk_aon;
   wire          clk_solver;
   wire          clk_map;
+  wire          po_clk_req;
+  wire          clk_po;
   wire          ph_clk_int;
   wire          spi_clk_int;
   wire          rst_clk_n;
@@ -68,7 +70,11 @@ module po_tx_tb;
     .prof_access_pending (1'b0),
     .clk_aon             (clk_aon),
     .clk_solver          (clk_solver),
+    .rx_clk_req          (1'b0),
+    .csr_clk_req         (1'b0),
+    .po_clk_req          (po_clk_req),
     .clk_map             (clk_map),
+    .clk_po              (clk_po),
     .ph_clk_int          (ph_clk_int),
     .spi_clk_int         (spi_clk_int),
     .rst_clk_n           (rst_clk_n),
@@ -86,6 +92,7 @@ module po_tx_tb;
 
   po_tx u_dut (
     .clk           (clk_aon),
+    .clk_po        (clk_po),
     .rst_n         (rst_clk_n),
     .po_rst_n      (rst_po_n),
     .po_tick       (po_tick),
@@ -99,7 +106,8 @@ module po_tx_tb;
     .po_data       (po_data),
     .po_frame      (po_frame),
     .po_sent       (po_sent),
-    .po_words_flat (po_words_flat)
+    .po_words_flat (po_words_flat),
+    .po_clk_req    (po_clk_req)
   );
 
   task automatic fail(input string message);

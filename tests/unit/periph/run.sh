@@ -76,6 +76,9 @@ run() {
 build clk_rst_tb
 run clk_rst_tb default
 
+build gates_tb
+run gates_tb default
+
 build ph_rx_tb rtl/ph_rx.sv
 run ph_rx_tb vectors +test=vectors
 run ph_rx_tb drift +test=vectors +ph_slow

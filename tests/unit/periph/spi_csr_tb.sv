@@ -47,6 +47,9 @@ module spi_csr_tb;
   wire          clk_aon;
   wire          clk_solver;
   wire          clk_map;
+  wire          csr_clk_req;
+  wire          request_open;
+  wire          clk_csr;
   wire          ph_clk_int;
   wire          spi_clk_int;
   wire          rst_clk_n;
@@ -115,7 +118,11 @@ module spi_csr_tb;
     .prof_access_pending (prof_access_pending),
     .clk_aon             (clk_aon),
     .clk_solver          (clk_solver),
+    .rx_clk_req          (1'b0),
+    .csr_clk_req         (csr_clk_req),
+    .po_clk_req          (1'b0),
     .clk_map             (clk_map),
+    .clk_csr             (clk_csr),
     .ph_clk_int          (ph_clk_int),
     .spi_clk_int         (spi_clk_int),
     .rst_clk_n           (rst_clk_n),
@@ -136,10 +143,13 @@ module spi_csr_tb;
     .rst_spi_n      (rst_spi_n),
     .rst_spi_cs_n   (rst_spi_cs_n),
     .rst_spi_hold_n (rst_spi_hold_n),
+    .spi_cs_n       (spi_cs_n),
     .spi_mosi       (spi_mosi),
     .spi_miso       (spi_miso),
     .clk            (clk_aon),
+    .clk_csr        (clk_csr),
     .rst_n          (rst_clk_n),
+    .request_open   (request_open),
     .reg_wr         (reg_wr),
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
@@ -148,7 +158,10 @@ module spi_csr_tb;
 
   csr u_csr (
     .clk                 (clk_aon),
+    .clk_csr             (clk_csr),
     .rst_n               (rst_clk_n),
+    .request_open        (request_open),
+    .csr_clk_req         (csr_clk_req),
     .reg_wr              (reg_wr),
     .reg_addr            (reg_addr),
     .reg_wdata           (reg_wdata),
@@ -279,6 +292,19 @@ module spi_csr_tb;
     fields_last = {mem_sel, mem_addr, mem_we, mem_wdata};
     if (reg_wr)
       writes_seen++;
+  end
+
+  // The register clock is open from the third clk edge after spi_cs_n falls
+  // (two synchroniser stages) or after the clk side leaves reset, until
+  // spi_cs_n rises
+  int cs_low_edges = 0;
+  always @(posedge clk_aon) begin
+    if (spi_cs_n || !rst_clk_n)
+      cs_low_edges = 0;
+    else
+      cs_low_edges++;
+    if (cs_low_edges > 3 && !csr_clk_req)
+      fail("S9 register clock closed while spi_cs_n is low");
   end
 
   // spi_miso is zero while spi_cs_n is high
