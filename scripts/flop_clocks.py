@@ -20,7 +20,8 @@ UNITS = [
     ("u_csr", "csr"),
     ("u_clk_rst", "clk_rst"),
 ]
-ROOT_GATES = ("u_clk_rst.u_icg_solver.", "u_clk_rst.u_icg_map.")
+ROOT_GATES = ("u_clk_rst.u_icg_solver.", "u_clk_rst.u_icg_map.", "u_clk_rst.u_icg_rx.", "u_clk_rst.u_icg_csr.",
+              "u_clk_rst.u_icg_po.")
 GATE_CELL = "sg13g2_slgcp_1"
 FLOP = re.compile(r"sg13g2_s?df\w+$")
 PASS = re.compile(r"sg13g2_(buf|inv)_\d+$")
