@@ -29,10 +29,12 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 set_reset_inputs rst_n
 
-# Gate register enables in the always-on units with the scan-ready gate. The solver and map branches are gated
-# at their roots. Inferred gates get SCE from the low tie cell, and the scan swap joins it to test_mode.
+# Gate register enables with the scan-ready gate, in the always-on units and, below their root gates, in the
+# sequencer, the reciprocal unit, the lanes and the map unit. Inferred gates get SCE from the low tie cell, and the
+# scan swap joins it to test_mode.
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8 \
-  {u_core.u_ph_rx.* u_core.u_po_tx.* u_core.u_spi.* u_core.u_csr.* u_core.u_clk_rst.*}
+  {u_core.u_ph_rx.* u_core.u_po_tx.* u_core.u_spi.* u_core.u_csr.* u_core.u_clk_rst.*
+   u_core.u_seq.* u_core.u_recip.* u_core.u_map.* u_core.g_lane*}
 
 # Read the design, at the lane count of the environment where one is given
 set parameters {}
