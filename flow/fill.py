@@ -55,6 +55,12 @@ METAL_SQUARES = {
     "Metal5": (nm(2.0), [(nm(4.4), (0, 0)), (nm(2.0), (0, 0))]),
 }
 
+# A Metal5 tile that the two grids leave under SPARSE_METAL5, where dense wiring leaves only narrow gaps, gets the
+# small squares of the lower metals on their shifted grids too, so that its 800 um windows stay over their minimum of 25% while the
+# rest of the layer stays under its global maximum
+SPARSE_METAL5 = 0.35
+SPARSE_METAL5_STAGES = shifted(nm(2.0))[1:] + shifted(nm(1.2))
+
 # Density limits, global and in 800 um windows (AFil.g to AFil.g3, GFil.g, Mn.j, Mn.k, MFil.h, MFil.k)
 LIMITS = {
     "Activ": (0.35, 0.55, 0.25, 0.65),
@@ -255,6 +261,12 @@ def fill_tile(tile_coords):
             pieces += placed
             free &= db.Region(tile.enlarged(-METAL_GAP // 2, -METAL_GAP // 2))
             area = tile
+        if name == "Metal5" and ((drawn + pieces) & db.Region(tile)).area() < SPARSE_METAL5 * tile.area():
+            for size, shift in SPARSE_METAL5_STAGES:
+                pitch = (size + METAL_GAP, size + METAL_GAP)
+                placed = squares(tile, free, size, pitch, shift, min_width)
+                free -= placed.sized(METAL_GAP)
+                pieces += placed
         pieces = origin_in(pieces, tile)
         shapes[(layer, FILLER)] = pieces
         coverage[name] = ((drawn + pieces) & db.Region(tile)).area()
