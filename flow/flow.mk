@@ -62,7 +62,7 @@ place: $(FLOW_BUILD)/place.png
 REPORT_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_RESULTS=$(RESULTS) FLOW_REPORTS=$(REPORTS) SPC_ROOT=$(SPC_ROOT) \
              PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TRUNK_BUFFER=sg13g2_buf_16 TRUNK_STEP=400
 
-STAMP_place = flow/scan_chains.tcl flow/repair_place.tcl flow/check_placed.tcl
+STAMP_place = flow/sync_pairs.tcl flow/scan_chains.tcl flow/repair_place.tcl flow/check_placed.tcl
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call stamp,place)
 	$(ORFS) do-place

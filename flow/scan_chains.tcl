@@ -1,5 +1,7 @@
 # Scan chain stitching
 
+source $::env(SPC_ROOT)/flow/sync_pairs.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
