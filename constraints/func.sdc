@@ -100,8 +100,9 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports sync]
 set_false_path -hold -from [get_ports sync]
 
-# spi_cs_n is asynchronous to clk and enters the register clock's request through its synchroniser
-set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
+# spi_cs_n is asynchronous to clk and enters the register clock's request through its synchroniser. The bound
+# counts the port's 10 ns input delay against spi_clk, so it is 18 ns for 8 ns inside the chip.
+set_max_delay [expr {$crossing_ns + 10.0}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]
 
 # FIFO write pointer into clk, Gray coded, so its bits must arrive within one clk period of each other
