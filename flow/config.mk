@@ -73,8 +73,12 @@ export DECAP_TARGET_PF      = 1200
 export ECO_FLOP_SPREAD   = 0.33
 export ECO_SRAM_LEAD     = 0.2
 export ECO_CLOCK_BUFFER  = sg13g2_buf_4
-export ECO_SETUP_MARGIN  = 0.05
 export ECO_HOLD_MARGIN   = 0.05
+
+# Sign-off's extraction puts more capacitance on the nets than the flow's: on the worst path of release 2.0's first
+# builds (a register-file read register into a lane's product) the data arrived 0.31 ns later at the slow corner,
+# and the flow's +0.247 ns was sign-off's -0.056 ns. The setup margin covers that gap.
+export ECO_SETUP_MARGIN  = 0.35
 
 # Fill cells alone after routing, because decap cells placed then break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
