@@ -147,7 +147,13 @@ report_clk "clock done"
 
 # Repair setup and hold on extracted parasitics at both corners, then place and route what changed
 follow_edits
+
+# Leave irq out of setup repair. Its path ends in its pad's delay into the board's load, which no repair shortens,
+# and the repair stopped at it (-0.103 ns here, +0.047 ns in sign-off's timing of the same build) without
+# touching the 64 ends behind it.
+set_false_path -setup -to [get_ports irq]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+unset_path_exceptions -setup -to [get_ports irq]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Test mode puts clk on the phase-link and SPI flops through the test-mode multiplexers, so the paths that
