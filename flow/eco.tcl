@@ -161,13 +161,11 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # root-gated groups and those flops (the SPI's held request into the register clock's group missed by up to
 # 0.02 ns at the fast corner in one build). Repair their hold with test_mode high and those crossings' hold
 # exceptions lifted, then put functional mode back. scan_en stays low, so that the repair still sees the D pins'
-# setup checks. The synchronisers' inner nets are left alone.
+# setup checks.
 set shift_crossings [list \
   [get_cells {u_core.u_spi.req_toggle* u_core.u_spi.req_write* u_core.u_spi.req_addr* u_core.u_spi.req_wdata*}] \
   [get_cells {u_core.u_ph_rx.wr_gray*}] [get_cells {u_core.u_ph_rx.g_fifo_row*}] \
   [get_cells {u_core.u_clk_rst.u_sync_rst_ph.q*}]]
-set synchroniser_nets [get_nets -of_objects [get_pins -of_objects [get_cells *.stage1*] -filter "direction == output"]]
-set_dont_touch $synchroniser_nets
 foreach cells $shift_crossings { unset_path_exceptions -hold -from $cells -to [get_clocks clk] }
 set_case_analysis 1 [get_ports test_mode]
 puts "ECO: test mode, before hold repair"
@@ -177,7 +175,6 @@ puts "ECO: test mode, after hold repair"
 report_worst_slack -min -digits 3
 set_case_analysis 0 [get_ports test_mode]
 foreach cells $shift_crossings { set_false_path -hold -from $cells -to [get_clocks clk] }
-unset_dont_touch $synchroniser_nets
 puts "ECO: functional mode again"
 report_worst_slack -min -digits 3
 set result [follow_edits -detailed -extract_args $extract_args]

@@ -296,3 +296,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "Scan: chain $chain has [llength [lindex $chains $chain]] flops, from $first_name to $last_name"
 }
 puts "Scan: $latches lockup latches where a chain changes clock branch or edge"
+
+# Keep repair off each synchroniser's inner net, now that the stitch has joined it to the second stage's scan
+# input too. The hold repair after global routing once put a buffer there, at its 0.1 ns margin.
+foreach first $::sync_first_stages {
+  set net [[$first findITerm Q] getNet]
+  if {$net eq "NULL"} { error "Synchronisers: [$first getName] drives no net" }
+  $net setDoNotTouch 1
+}
+puts "Synchronisers: [llength $::sync_first_stages] inner nets kept from repair"

@@ -6,6 +6,7 @@
 # synchroniser in one build), which the scan check refuses. Legalisation moves them by a site or so.
 
 set block [ord::get_db_block]
+set ::sync_first_stages {}
 set firsts [dict create]
 set seconds [dict create]
 foreach inst [$block getInsts] {
@@ -25,5 +26,6 @@ foreach partner [dict keys $firsts] {
   lassign [$first getLocation] x y
   $second setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
   $second setOrient [$first getOrient]
+  lappend ::sync_first_stages $first
 }
 puts "Synchronisers: [dict size $firsts] second stages placed beside their first"
