@@ -148,6 +148,34 @@ Note that a change of the setting moves the next rising edge of po_clk against t
 phase at the pins is longer or shorter than two clk periods by (new - old) d. The high phase, which the receiver
 uses, never changes.
 
+Clock-gate probes for sign-off's mutants
+----------------------------------------
+
+Release 2.0's clock gates change no pin when they open too often, so sign-off's mutants of their enables survived the
+locked runs. Sign-off counts extra benches of the same top in its mutants and coverage checks (not at a release), and
+two carry tests/probes/gate_probes.sv: the locked testbench runs workload and po_delay with probes bound into
+spc_chip's pins, the clock-gate cells, the memory macros and the po_clk multiplexers. Sign-off simulates its mutants
+on the RTL flattened into spc_chip, so the probes read only those pins, which stand in both netlists, and find each
+target by its instance path. A run fails at once when a target is missing (one solver root gate, nine read gates,
+nine macros, three multiplexers).
+
+=========================  =================================================================================
+Probe                      Rule
+=========================  =================================================================================
+Solver root gate           From rst_n until the first completed register write the gate stays closed, with
+                           test_mode low, because every request of the solver branch follows a write.
+Memory read gates          Each of the nine wrappers' read gates is open in exactly the cycles after its macro
+                           was read.
+PO_DELAY select            The select is 2 in reset, the two 4-input multiplexers agree, the select changes only
+                           at the clk edge one period after po_clk fell, and it shows the value last written to
+                           PO_DELAY (decoded from the SPI pins) 14 clk cycles after the write's 48th edge.
+=========================  =================================================================================
+
+Each probe failed once on a copy of the RTL with the fault it looks for (solver gate enable tied high, read gate
+enable on writes too, select not loaded, select loaded at po_clk), and on sign-off's own mutants 90, 101 and 12;
+a copy with the solver gate's path misspelt fails the missing-target check. The solver probe judges only the span
+before the first write, and the select probe rests on its own SPI decoder.
+
 Vectors and the chip model
 --------------------------
 

@@ -157,6 +157,17 @@ plusargs = [
   "+test=po_link +vectors=tests/cases/power/po_link.vec +verilator+rand+reset+2 +verilator+seed+46",
 ]
 
+# The chip testbench with probes bound into the clock gates, memory macros and po_clk multiplexers, so that
+# mutants that only the chip's inside shows are caught: the solver root gate closed until the first register
+# write, each memory's read gate open exactly after a read, and the PO_DELAY select (doc/verification.rst)
+[[extra_bench]]
+top = "spc_tb"
+files = ["tb/spc_tb.sv", "tests/probes/gate_probes.sv"]
+plusargs = [
+  "+test=po_delay +verilator+rand+reset+2 +verilator+seed+17",
+  "+test=workload +verilator+rand+reset+2 +verilator+seed+11",
+]
+
 # Release 2.0: sign-off's power over the workload 10% below release 1.2's 14.452 mW. Memories count here and in no
 # standard-cell target.
 [[goal]]
