@@ -318,3 +318,98 @@ Some questions were not examined: the free sites beside the launch rows, the rel
 marks, the wire loads after routing, the idle power of the po_clk line (ten cells toggling at 38 MHz), and the
 simulator's multiplexer models with an unknown select. The review ran no simulation, equivalence, scan or layout
 check. Besides the Liberty tables, the only run was the synthesis of rtl/po_tx.sv behind E8.
+
+Release 2.0: power recovery
+---------------------------
+
+Release 2.0 lowers the standard cells' power at the same function, clock, outline and throughput, with new RTL on
+the base that merges release 1.1's function and release 1.2's decap. Its plan has four rows, P1 to P4, each fixed
+in the plan. The last column names what covers each row in release 2.0 as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Gating the position-link transmitter between frames either stops po_clk at the pin in idle, which changes
+       the ports and the idle case, or moves the nine data registers off the leaf they share with po_clk's
+       register. A gate and its own subtree then put up to 0.35 ns plus OCV between data and po_clk, against about
+       0.47 ns per check on the worst board, and the settings table and reset setting assume zero launch skew.
+     - serious
+     - The ten launch registers, the PO_DELAY select and the one-in-three phase stay on one ungated leaf; only the
+       framing and byte logic ahead of them (po_tx's queue, frame and sequence registers) is gated, and the launch
+       registers hold by enable.
+     - board settings check at three corners on the layout (every board of 1 to 10 pF has a setting); the flow's
+       position-link step places the ten registers and their lines in one row
+   * - P2
+     - A receiver gate on a registered "FIFO not empty" closes between words, so the last word pays a wake-up cycle
+       and the solution leaves up to three cycles late; a read pointer moving on "not empty" loses a word. A CSR
+       gate woken by the SPI request toggle makes irq a cycle late.
+     - serious
+     - The receiver's gate opens with the pop of a frame's first word and stays open until its end entry has been
+       counted; the read pointer and the outcome pulses stay on the always-on clock, and the pointer moves only on
+       edges that pass. The CSR gate opens from the synchronised fall of spi_cs_n (a two-flop synchroniser in
+       spi_if), while a request is served, and on every event that changes a register behind it. Event and irq
+       flags, the access flag and the cycle counter stay outside it.
+     - locked testbench on the RTL (latency 757, interval 1,150, capacity 874); the scenario runs csr_traffic,
+       csr_idle, rx_wake; spi_csr_tb's S9 check
+   * - P3
+     - At 16.3 mW the idle limit is 2.445 mW; measures in the solver and map branches alone lower full load only
+       and leave idle at 16% of it.
+     - minor
+     - Idle is held to 15% of the measured full load, with saving booked from the always-on branch (the receiver,
+       register and position-link gates) and the trunk.
+     - own power check at full load and idle, and its breakdown (``make check-power check-power-breakdown``)
+   * - P4
+     - SRAM enable savings are memory power, outside the standard-cell targets, and sign-off's power figure holds
+       pads and memories whose activity the locked testbench fixes.
+     - minor
+     - Memory savings count against sign-off's figure only, whose goal is 13.0 mW.
+     - sign-off's power with the goal in ``signoff/spc.toml``
+
+When each gate must be open, and what runs each case on the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Gate
+     - Case
+     - Run
+   * - all five root gates, the SRAM wrappers' gates
+     - scan shift (test_mode)
+     - gates_tb (each root gate passes every edge with test_mode high, whatever its request); the scan shift check
+       on the layout netlist (``make check-scan``)
+   * - clk_rx
+     - pin reset, receiver soft reset (RX_RST), a frame's words
+     - scenario runs pin_resets, soft_resets, rx_wake (bursts at the shortest gap after quiet stretches, pairs
+       at growing gaps, a rejected frame after quiet); locked runs workload, resets, reset_min, link; ph_rx_tb
+   * - clk_csr
+     - pin reset, each soft reset, an SPI access, a PO_DELAY write, frame, error, overrun, solution and sync events,
+       memory requests
+     - spi_csr_tb (every register and memory, transactions with rst_n, S9: open from the third clk edge after
+       spi_cs_n falls); scenario runs csr_traffic (SPI accesses at 16 points of a sample), csr_idle (irq and
+       events in idle), pin_resets, soft_resets, po_link (PO_DELAY writes); locked run spi
+   * - clk_po
+     - pin reset, PO_RST, a solution, an error, sync, a frame in progress
+     - po_tx_tb; scenario runs soft_resets, pin_resets, po_link; locked runs link, po_delay
+   * - clk_solver, clk_map (release 1.0's)
+     - as release 1.0
+     - locked runs; gates_tb
+
+The scenario runs are the chip testbench with vectors from the model (``tests/gen/gen_power.py``), run as extra
+benches in sign-off and by ``tests/power/run.sh``. Seen to fail: broken copies of the RTL (writes lost after
+spi_cs_n rises, words lost after a commit, a commit a cycle late) fail them while the locked vectors pass, and
+spi_csr_tb fails S9 when the synchronised spi_cs_n is left out of the request. Not caught by any run: an irq one
+cycle late, and PO_RST ignored while the link is idle, because the model's event windows are several cycles wide
+and it takes the sequence after PO_RST as unknown until a sync.
+
+The plan left four questions open: the clock tree's balance with the new gates, hold on the new enable paths, scan
+order with the new gates, and mutants of the new enable logic. Release 2.0's runs answer them in
+``runs/12-release-2.0.rst``: the clock check's skew, sign-off's hold in both modes, the scan shift check through the
+three chains, and sign-off's mutants check with the scenario runs counted.
