@@ -33,4 +33,7 @@ release 1.1, f251cf5  sign-off, OPEN         0.000   0.000   +0.032  0         0
 release 1.2, 993c4e4  sign-off, OPEN         0.000   0.000   +0.032  0         0       1,218,150   ``10-release-1.2.rst``
 release 2.0 base      sign-off timing, PASS  0.000   0.000   +0.053  0         n/a     1,214,701   ``11-release-2.0-base.rst``
 tree sized for power  own checks             0.000   0.000   +0.053  0         n/a     1,205,342   ``11-release-2.0-base.rst``
+release 2.0, 41ea864  sign-off, FAIL         -4.584  n/a     -0.019  0         0       1,209,200   ``12-release-2.0.rst``
+release 2.0, f762493  sign-off, FAIL         0.000   0.000   +0.063  0         0       1,199,665   ``12-release-2.0.rst``
+release 2.0, 6fd7073  sign-off, OPEN         0.000   0.000   +0.063  0         0       1,199,665   ``12-release-2.0.rst``
 ====================  =====================  ======  ======  ======  ========  ======  ==========  ==========================
