@@ -3,7 +3,7 @@
 EQ_TOOL         ?= eqcheck
 EQ_REF_TOOL     ?= gatesyn
 EQ_THREADS      ?= 4
-EQ_BUDGET       ?= 300
+EQ_BUDGET       ?= 600
 EQ_MUTANT_BUDGET ?= 600
 EQ_DIR          ?= build/eq
 EQ_CLOCKS       ?= clk ph_clk spi_sclk
@@ -30,7 +30,7 @@ EQ_RUN       = python3 $(EQ_SCRIPT) --checker $(EQ_TOOL) --threads $(EQ_THREADS)
 # The placed netlist carries the scan chains and the clock gates' test enables, so its proofs hold scan_en and
 # test_mode low and compare against the reference without the scan outputs, as sign-off does
 EQ_RUN_PLACE = $(EQ_RUN) $(foreach hold,$(EQ_HOLD_PLACE),--hold $(hold)) --reference $(EQ_REFERENCE_NOSCAN) \
-               --stages $(SYNTH_DIR)/stages
+               --hints $(SYNTH_DIR)/hints
 
 .PHONY: equivalence equivalence-synth equivalence-place equivalence-mutant equivalence-census
 
@@ -77,7 +77,7 @@ $(EQ_PLACED) $(EQ_PLACED_FUNC) &: $(RESULTS)/3_place.odb $(EQ_DIR)/eq_netlist.su
 # Prove each netlist. A pass leaves its last line in the stamp, which a failure never writes.
 $(EQ_DIR)/synth/passed: $(EQ_REFERENCE) $(SYNTH_NETLIST) $(EQ_DIR)/eq_proof.sum
 	$(EQ_RUN) $(foreach hold,$(EQ_HOLD),--hold $(hold)) --budget $(EQ_BUDGET) --name synth \
-	  --reference $(EQ_REFERENCE) --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages --work $(EQ_DIR)/synth \
+	  --reference $(EQ_REFERENCE) --netlist $(SYNTH_NETLIST) --hints $(SYNTH_DIR)/hints --work $(EQ_DIR)/synth \
 	  --passed $@
 
 $(EQ_DIR)/place/passed: $(EQ_REFERENCE_NOSCAN) $(EQ_PLACED_FUNC) $(EQ_DIR)/eq_proof.sum

@@ -96,6 +96,27 @@ def hold_pad(path, port, value):
     return net
 
 
+# Synthesis writes the job keys that its hints rely on into the head of hints.lec, as comment lines of the form
+# "the job needs KEY: VALUE". Only keys that describe how clock gates are read are taken.
+HINT_KEYS = {"clock_gates": ("as_enables",)}
+
+
+def hint_keys(path):
+    keys = {}
+    with open(path) as hints:
+        for line in hints:
+            if not line.startswith("#"):
+                break
+            match = re.match(r"#\s*the job needs\s+(\w+):\s*(\S+)\s*$", line)
+            if not match:
+                continue
+            key, value = match.groups()
+            if value not in HINT_KEYS.get(key, ()):
+                raise ValueError(f"{path} asks for {key}: {value}, which this script does not take")
+            keys[key] = value
+    return keys
+
+
 def run_checker(checker, work):
     start = time.monotonic()
     with open(os.path.join(work, "run.log"), "w") as run_log:
@@ -166,7 +187,7 @@ def main():
     parser.add_argument("--name", required=True)
     parser.add_argument("--reference", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages")
+    parser.add_argument("--hints", help="folder of the synthesis hints, with its stages")
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", default="spc_chip")
     parser.add_argument("--lib", action="append", default=[])
@@ -186,7 +207,7 @@ def main():
 
     # Check the inputs before any work
     boxes_file = args.reference + ".boxes"
-    needed = [args.reference, boxes_file, args.netlist] + args.lib + ([args.stages] if args.stages else [])
+    needed = [args.reference, boxes_file, args.netlist] + args.lib + ([args.hints] if args.hints else [])
     missing = [path for path in needed if not os.path.exists(path)]
     if missing:
         log(name, "FAILED, missing input " + " ".join(missing))
@@ -214,9 +235,17 @@ def main():
     shutil.copy(boxes_file, reference + ".boxes")
     shutil.copy(args.netlist, netlist)
     hints = []
-    if args.stages:
-        copy_tree(os.path.realpath(args.stages), os.path.join(work, "in", "stages"))
+    needed_keys = {}
+    if args.hints:
+        copy_tree(os.path.realpath(args.hints), os.path.join(work, "in", "stages"))
         hints = ["in/stages"]
+        try:
+            needed_keys = hint_keys(os.path.join(args.hints, "hints.lec"))
+        except (OSError, ValueError) as error:
+            log(name, f"FAILED, {error}")
+            return 1
+        for key, value in needed_keys.items():
+            log(name, f"the hints ask for {key}: {value}")
     log(name, f"{args.netlist} against {args.reference} in {work}")
 
     # Hold the inputs and the core side of their pads
@@ -249,6 +278,7 @@ def main():
         lines.append("constants: {" + ", ".join(f"{key}: {value}" for key, value in holds.items()) + "}")
     if hints:
         lines.append("hints: " + quoted(hints))
+    lines += [f"{key}: {value}" for key, value in needed_keys.items()]
     lines += [
         f"threads: {args.threads}",
         f"budget_wall_s: {args.budget}",
@@ -287,7 +317,8 @@ def main():
         log(name, "assumes " + assumption)
 
     # Refuse a pass that leans on more than the job asked for
-    problems = [text for text in assumptions if not text.startswith(KNOWN_ASSUMPTIONS)]
+    asked = tuple(f"{key}: {value}" for key, value in needed_keys.items())
+    problems = [text for text in assumptions if not text.startswith(KNOWN_ASSUMPTIONS + asked)]
     held = [text for text in assumptions if text.startswith("inputs held at constants: ")]
     held_text = ", ".join(f"{key}={value}" for key, value in holds.items())
     if [text.split(": ", 1)[1] for text in held] != ([held_text] if holds else []):

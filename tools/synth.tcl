@@ -30,11 +30,12 @@ set_design_rules -same_polarity -keep_macros
 set_reset_inputs rst_n
 
 # Gate register enables with the scan-ready gate, in the always-on units and, below their root gates, in the
-# sequencer, the reciprocal unit, the lanes and the map unit. Inferred gates get SCE from the low tie cell, and the
-# scan swap joins it to test_mode.
+# sequencer, the reciprocal unit and the map unit. Inferred gates get SCE from the low tie cell, and the scan swap
+# joins it to test_mode. The lanes' accumulators keep their enable multiplexers: with gates on them the
+# equivalence proof of the netlist ends without an answer (README.rst, "Equivalence checking").
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8 \
   {u_core.u_ph_rx.* u_core.u_po_tx.* u_core.u_spi.* u_core.u_csr.* u_core.u_clk_rst.*
-   u_core.u_seq.* u_core.u_recip.* u_core.u_map.* u_core.g_lane*}
+   u_core.u_seq.* u_core.u_recip.* u_core.u_map.*}
 
 # Read the design, at the lane count of the environment where one is given
 set parameters {}
@@ -75,3 +76,6 @@ report_design_area > $out_dir/area.txt
 report_estimate -path_count 20 > $out_dir/estimate.txt
 report_checks -path_count 20 -group_path_count 5 > $out_dir/paths.txt
 write_netlist $out_dir/$top.v
+
+# Write the hints that the equivalence job needs beside the stages
+write_hints $out_dir/hints
