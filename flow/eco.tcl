@@ -69,6 +69,32 @@ follow_edits
 # Extract the wires as each round below will, since the first extraction of the loaded design reads the tree
 # up to 0.07 ns later at its latest flops
 follow_edits -detailed -extract_args $extract_args
+
+# Delay the position link's clock leaf as a whole while its registers lead the latest flops by more than the aim.
+# Its cells and nets are kept from repair and the leaf rounds below pass them by, so the buffer goes on the tree's
+# net ahead of the leaf buffer, and the ten launch registers move together, as the link's timing needs.
+set launch_leaf [[ord::get_db_block] findInst po_launch_leaf]
+if {$launch_leaf eq "NULL"} { error "ECO: no po_launch_leaf in the layout" }
+for {set round 1} {$round <= 4} {incr round} {
+  set clk [clk_arrivals]
+  set launch_times {}
+  foreach item [dict get $clk flops] {
+    lassign $item arrival pin
+    if {[string match po_launch_* [get_full_name [get_nets -of_objects $pin]]]} { lappend launch_times $arrival }
+  }
+  if {[llength $launch_times] != 10} { error "ECO: [llength $launch_times] flops on the launch leaf, not 10" }
+  set lead [expr {[dict get $clk max] - [tcl::mathfunc::min {*}$launch_times]}]
+  puts [format "ECO: launch round %d: the link's registers lead the latest flop by %.3f ns" $round $lead]
+  if {$lead <= $spread_aim} break
+  $launch_leaf setDoNotTouch 0
+  insert_buffer -buffer_cell $buffer_cell -load_pins [list [get_pins po_launch_leaf/A]] \
+    -location [pin_location [get_pins po_launch_leaf/A]] -buffer_name po_launch_delay -net_name po_launch_delay_out
+  $launch_leaf setDoNotTouch 1
+  incr delays
+  set result [follow_edits -detailed -extract_args $extract_args]
+  puts "ECO: launch round $round routed: $result"
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   set clk [report_clk "leaf round $round"]
   set floor [expr {[dict get $clk max] - $spread_aim}]
