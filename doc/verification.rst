@@ -502,8 +502,11 @@ The survivors below are not caught. None has a proof, and each reason says what 
 * 1-3, rtl/mac_lane.sv:172, negative saturation of lane 0's 48-bit result stuck off. That result is used only by the
   model step, as the modelled length M_i. It saturates only below -2^47 u, while 16 L_i stays within 2^43 u of zero,
   and the solver chapter's limits keep the residual 16 L_i - M_i below 2^31 u, so within the limits M_i stays above
-  -(2^43 + 2^31) u. Beyond them the solution would have to run away from the lengths by 16 times their range, which
-  no run reaches. The accumulator's own saturation (mac_lane.sv lines 137 and 138) is not reached either.
+  -(2^43 + 2^31) u. No run of the locked bench leaves those limits. The extra run ``model_clamp``
+  (``tests/gen/gen_limits.py``) now leaves them on purpose and catches this mutant (mutant 3 of the current draw,
+  9 errors, the first at position frame 49): six coordinates run out at the step limit for 48 samples, then axis 0
+  gets a gain of -2^31 on all six while the solver runs, so that its modelled length of about -2^47.14 u must be
+  clamped to -2^47 u. The accumulator's own saturation (mac_lane.sv lines 137 and 138) is still not reached.
 * 1-4, rtl/recip_unit.sv:140, bit 41 of the reciprocal's multiplier stuck at 0. Only the last Newton-Raphson product
   can reach bit 41. The model's steps (reciprocal_quotient in model/spc/fixed.py), run over all 2^23 normalised
   mantissas, give at most 0x1FFFFFDCE0A, below 2^41. A zero pivot does set the bit, but it is always flagged, and the

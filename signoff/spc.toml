@@ -168,6 +168,16 @@ plusargs = [
   "+test=workload +verilator+rand+reset+2 +verilator+seed+11",
 ]
 
+# Lane 0's clamp of a modelled length to -2^47 u, which no run inside the solver's limits reaches. Six coordinates
+# run out at the step limit for 48 samples, then axis 0 gets gains of -2^31 on all of them and the samples after it
+# must show the clamped length in their residual. tests/gen/gen_limits.py writes the vectors.
+[[extra_bench]]
+top = "spc_tb"
+files = ["tb/spc_tb.sv"]
+plusargs = [
+  "+test=model_clamp +vectors=tests/cases/limits/model_clamp.vec +verilator+rand+reset+2 +verilator+seed+51",
+]
+
 # Release 2.0: sign-off's power over the workload 10% below release 1.2's 14.452 mW. Memories count here and in no
 # standard-cell target.
 [[goal]]
