@@ -10,10 +10,9 @@ python=${PYTHON:-python3}
 vectors=tests/cases/bench
 mkdir -p "$build"
 
-# Regenerate the vectors when the generator or a model is newer
-newest_source=$(ls -t tests/gen/*.py model/spc/*.py 2>/dev/null | head -1)
-oldest_vector=$(ls -tr $vectors/*.vec 2>/dev/null | head -1)
-if [ -z "$oldest_vector" ] || [ "$newest_source" -nt "$oldest_vector" ]; then
+# Generate the vectors only where none are committed. The committed vectors are locked, and a checkout gives the
+# files arbitrary dates, so a date comparison would regenerate them at random.
+if ! ls $vectors/*.vec > /dev/null 2>&1; then
   echo "generating vectors"
   $python tests/gen/gen_bench.py || { echo "vector generation failed"; echo "0 passed, 1 failed"; exit 1; }
 fi
