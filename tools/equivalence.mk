@@ -32,7 +32,7 @@ EQ_RUN       = python3 $(EQ_SCRIPT) --checker $(EQ_TOOL) --threads $(EQ_THREADS)
 EQ_RUN_PLACE = $(EQ_RUN) $(foreach hold,$(EQ_HOLD_PLACE),--hold $(hold)) --reference $(EQ_REFERENCE_NOSCAN) \
                --hints $(SYNTH_DIR)/hints
 
-.PHONY: equivalence equivalence-synth equivalence-place equivalence-mutant equivalence-census
+.PHONY: equivalence equivalence-synth equivalence-place equivalence-mutant equivalence-inputs equivalence-census
 
 equivalence: equivalence-synth equivalence-place
 	@cat $(EQ_DIR)/synth/passed $(EQ_DIR)/place/passed
@@ -42,6 +42,9 @@ equivalence-synth: $(EQ_DIR)/synth/passed
 equivalence-place: $(EQ_DIR)/place/passed
 
 equivalence-mutant: $(EQ_DIR)/mutant/caught
+
+# Everything that the placed proofs read, so that they can run side by side
+equivalence-inputs: $(EQ_REFERENCE_NOSCAN) $(EQ_PLACED_FUNC) $(EQ_MUTANT) $(EQ_DIR)/eq_proof.sum
 
 # Write the references from the RTL, the second without the scan outputs for the netlists that carry the chains.
 # The corner cells are only in the dummy pad library, which the checker cannot take beside the timing one, and
@@ -83,9 +86,9 @@ $(EQ_DIR)/synth/passed: $(EQ_REFERENCE) $(SYNTH_NETLIST) $(EQ_DIR)/eq_proof.sum
 $(EQ_DIR)/place/passed: $(EQ_REFERENCE_NOSCAN) $(EQ_PLACED_FUNC) $(EQ_DIR)/eq_proof.sum
 	$(EQ_RUN_PLACE) --budget $(EQ_BUDGET) --name place --netlist $(EQ_PLACED_FUNC) --work $(EQ_DIR)/place --passed $@
 
-# Prove a copy of the placed netlist with one gate changed, ahead of the address register of the solver's
-# calibration memory. The checker has to find the difference, and its search for a trace takes longer than a
-# proof, hence its own budget.
+# Prove a copy of the placed netlist with one gate changed, ahead of a bit of the SPI's shift register. The checker
+# has to find the difference. It looks for a relation between the registers first, for most of its budget, and
+# searches for a trace only after that.
 $(EQ_MUTANT): $(EQ_PLACED_FUNC) $(EQ_DIR)/eq_mutant.sum
 	mkdir -p $(dir $@)
 	python3 tests/equivalence/mutate.py $(EQ_PLACED_FUNC) -o $@
