@@ -25,7 +25,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("-o", "--output", required=True)
-    parser.add_argument("--flops", default=r"\u_core.u_cal.addr_q", help="start of the names of the flops to aim at")
+    parser.add_argument("--flops", default=r"\u_core.u_spi.shift", help="start of the names of the flops to aim at")
     args = parser.parse_args()
 
     with open(args.netlist) as source:

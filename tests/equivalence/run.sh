@@ -17,23 +17,45 @@ record() {
     echo "pass  $2 in $3 s"
   else
     failed=$((failed + 1))
+    failures+=("$2")
     echo "FAIL  $2 after $3 s"
   fi
 }
+failures=()
 
-# Prove the placed netlist, anew even where the stamp is current
+# Write the reference and the placed netlist that both proofs read
+echo "== reference and placed netlist"
+start=$SECONDS
+make --no-print-directory equivalence-inputs "$@"
+record $? "inputs written" $((SECONDS - start))
+if [ $failed -gt 0 ]; then
+  echo "$passed passed, $failed failed"
+  exit 1
+fi
+
+# Prove the placed netlist, and a copy with one gate changed, which has to fail with a difference. Both run at
+# once, anew even where their stamps are current, each with its output in a log of its own.
+echo "== placed netlist against the RTL, and the copy with one gate changed"
+rm -f "$eq_dir/place/passed" "$eq_dir/mutant/caught"
+mkdir -p "$eq_dir"
+start=$SECONDS
+make --no-print-directory equivalence-place "$@" > "$eq_dir/place.log" 2>&1 &
+place_pid=$!
+make --no-print-directory equivalence-mutant "$@" > "$eq_dir/mutant.log" 2>&1 &
+mutant_pid=$!
+wait $place_pid
+place_status=$?
+place_seconds=$((SECONDS - start))
+wait $mutant_pid
+mutant_status=$?
+mutant_seconds=$((SECONDS - start))
+
 echo "== placed netlist against the RTL"
-start=$SECONDS
-rm -f "$eq_dir/place/passed"
-make --no-print-directory equivalence-place "$@"
-record $? "placed netlist" $((SECONDS - start))
-
-# Prove a copy with one gate changed, which has to fail with a difference
+grep -v "^  " "$eq_dir/place.log"
+record $place_status "placed netlist" $place_seconds
 echo "== placed netlist with one gate changed"
-start=$SECONDS
-rm -f "$eq_dir/mutant/caught"
-make --no-print-directory equivalence-mutant "$@"
-record $? "mutant found" $((SECONDS - start))
+grep -v "^  " "$eq_dir/mutant.log"
+record $mutant_status "mutant found" $mutant_seconds
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
