@@ -349,11 +349,19 @@ def timing_rows(ports, timing):
         table = []
         for port in sorted(ports, key=port_key):
             entries = by_port[(port, mode)]
-            kinds = {(entry["class"], entry["clock"], entry["delay_min_ns"], entry["delay_max_ns"],
-                      entry["bound_ns"], entry["load_pf"]) for entry in entries}
-            if len(kinds) != 1:
+            kinds = {(entry["clock"], entry["delay_min_ns"], entry["delay_max_ns"], entry["bound_ns"],
+                      entry["load_pf"]) for entry in entries}
+            classes = {entry["class"] for entry in entries}
+            if len(kinds) != 1 or (len(classes) != 1 and classes != {"timed", "bounded"}):
                 raise PadError(f"{port} in {mode} is constrained differently across corners and edges")
+            # An input with a port delay and a max delay into another clock is named after its worst path, which
+            # can change with the corner. Show both constraints then.
             first = entries[0]
+            constraint = constraint_text(first)
+            if len(classes) == 2:
+                first = next(entry for entry in entries if entry["class"] == "timed")
+                bounded = next(entry for entry in entries if entry["class"] == "bounded")
+                constraint = f"{constraint_text(first)}; {constraint_text(bounded)} into clk"
             setup = worst(entries, "setup_slack_ns")
             hold = worst(entries, "hold_slack_ns")
             if first["class"] in ("timed", "bounded") and setup is None:
@@ -362,7 +370,7 @@ def timing_rows(ports, timing):
             table.append({
                 "port": port,
                 "dir": first["dir"],
-                "constraint": constraint_text(first),
+                "constraint": constraint,
                 "load": f"{float(first['load_pf']):g}" if first["load_pf"] != "-" else "-",
                 "edge": f"{min(edges):g} to {max(edges):g}" if first["dir"] == "in" else "-",
                 "setup": f"{number(setup['setup_slack_ns']):.3f}" if setup else cut if first["class"] == "cut" else "-",
