@@ -4,7 +4,7 @@ EQ_TOOL         ?= eqcheck
 EQ_REF_TOOL     ?= gatesyn
 EQ_THREADS      ?= 4
 EQ_BUDGET       ?= 600
-EQ_MUTANT_BUDGET ?= 600
+EQ_MUTANT_BUDGET ?= 900
 EQ_DIR          ?= build/eq
 EQ_CLOCKS       ?= clk ph_clk spi_sclk
 EQ_HOLD         ?= scan_en=0
