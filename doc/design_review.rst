@@ -411,5 +411,6 @@ and it takes the sequence after PO_RST as unknown until a sync.
 
 The plan left four questions open: the clock tree's balance with the new gates, hold on the new enable paths, scan
 order with the new gates, and mutants of the new enable logic. Release 2.0's runs answer them in
-``runs/12-release-2.0.rst``: the clock check's skew, sign-off's hold in both modes, the scan shift check through the
+``runs/12-release-2.0.rst`` and, for the build without gates on the lanes' accumulators, in
+``runs/13-release-2.0-rebuild.rst``: the clock check's skew, sign-off's hold in both modes, the scan shift check through the
 three chains, and sign-off's mutants check with the scenario runs counted.
