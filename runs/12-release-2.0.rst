@@ -4,6 +4,9 @@ Release 2.0
 Release 2.0 lowers the chip's power at release 1.1's function, clock, outline and throughput, on the base of
 ``runs/11-release-2.0-base.rst``. It is new RTL, so it is a new synthesis and layout.
 
+CI failed this first build, because the equivalence proofs of its netlists ended without an answer. Release 2.0
+is rebuilt from commit 0a6e084 without clock gates on the lanes' accumulators (``runs/13-release-2.0-rebuild.rst``).
+
 The release record is one run from a clean checkout of commit 6fd7073 in a fresh folder beside the locked limits,
 with an empty ``build/``: ``make signoff SIGNOFF_FLAGS=--record``, which built the chip from synthesis to the filled
 GDS, timed it at 0.12 ns board edges (``--only slack,electrical,clocks``) and ran the whole sign-off. The same run

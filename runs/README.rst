@@ -36,4 +36,5 @@ tree sized for power  own checks             0.000   0.000   +0.053  0         n
 release 2.0, 41ea864  sign-off, FAIL         -4.584  n/a     -0.019  0         0       1,209,200   ``12-release-2.0.rst``
 release 2.0, f762493  sign-off, FAIL         0.000   0.000   +0.063  0         0       1,199,665   ``12-release-2.0.rst``
 release 2.0, 6fd7073  sign-off, OPEN         0.000   0.000   +0.063  0         0       1,199,665   ``12-release-2.0.rst``
+release 2.0, 0a6e084  sign-off, OPEN         0.000   0.000   +0.066  0         0       1,203,873   ``13-release-2.0-rebuild.rst``
 ====================  =====================  ======  ======  ======  ========  ======  ==========  ==========================
