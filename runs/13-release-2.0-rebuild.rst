@@ -19,11 +19,11 @@ Equivalence
 
 The checker listed every one of the synthesis' 474 inferred clock gates as a register without a partner, and left
 between 34 and 351 compare points open in the products of the lanes and the reciprocal unit. Each of these
-variants of the job on 6fd7073's synthesised netlist ended without an answer (exit 2): the synthesis stages as
-hints, 300 s and 1,800 s; the hints folder of ``write_hints`` with ``clock_gates: as_enables``, which the hints
-ask for, 900 s; the same without hints, 900 s; ``mode: reset`` with ``rst_n`` joined past its pad, 900 s; and
-registers paired by name, which stopped on registers that no name pairs. Two further syntheses of the same RTL,
-with the hints and ``clock_gates: as_enables``, were proved:
+variants of the job on 6fd7073's synthesised netlist ended without an answer: the synthesis stages as guidance,
+with 300 s and 1,800 s; the synthesis' own guidance files, with inferred clock gates read as the enables they stand
+for, 900 s; the same without guidance, 900 s; a comparison from reset with ``rst_n`` joined past its pad, 900 s;
+and registers paired by name, which stopped on registers that no name pairs. Two further syntheses of the same
+RTL, with the guidance files and the gates read as enables, were proved (``tools/README.rst`` gives the job):
 
 ========================================================  ===========  =====================  ==========
 Synthesis                                                 Clock gates  Verdict                Time
@@ -33,16 +33,18 @@ Also below the root gates, but not in the lanes           588          equivalen
 Also in the lanes (6fd7073)                               602          no answer              900 s
 ========================================================  ===========  =====================  ==========
 
-The lanes' gates drive only the 56-bit accumulators (14 gates for the two lanes). ``tools/synth.tcl`` leaves the
-lanes out of clock gating, writes the hints, and the equivalence script adds the job keys that the hints name.
+The lanes' gates drive only the 56-bit accumulators (14 gates for the two lanes). The synthesis script now leaves
+the lanes out of clock gating and writes its guidance files, and the equivalence script takes from them the way
+the clock gates are to be read.
 The lanes' power did not change: 2.309 mW at full load, against 2.310 mW with the gates. On release 2.0's
 netlists the synthesised one is proved in 174 s and the placed one in 136 s (four threads, on a loaded machine).
 
 The mutant ahead of the calibration memory's address register, which the proof of release 1.0 found in 339 s, was
-not found in 600 s or 1,500 s: the checker spends most of its budget looking for a relation between the registers
+not found in 600 s or 1,500 s: the checker spends most of its budget pairing the registers of the two designs
 and searches for a trace only after that. Of three other mutants, the one ahead of bit 10 of the SPI shift
 register was found in 556 s of 600 (three threads), first at the spi_miso pad in frame 81, and the ones ahead of
-po_data[1] and a frame counter were not. ``tests/equivalence/mutate.py`` now takes the SPI shift register.
+po_data[1] and a frame counter were not. ``tests/equivalence/mutate.py`` now takes the SPI shift register. With a
+budget of 900 s (four threads) it was found after 239 s, first in frame 512, and the mutant's budget is now 900 s.
 
 Clock
 -----
