@@ -146,6 +146,10 @@ early, early-sharp-edges     283 s, 290 s                  265 s, 263 s
 Whole run                    26.3 minutes                  25.7 minutes
 ===========================  ============================  ============================
 
+A third run, of 5f9ca70 (the mutant's budget of 900 s and the release documents), on the machine with nothing else
+running, passed all 16 steps in 13.7 minutes: mutants 808 s, function 499 s, unit benches 477 s, equivalence-place
+306 s (the mutant found after 293 s, first in frame 1,538), place 132 s.
+
 The mutants step, with the extra benches, sets the length. Its figures: 28 of 30 caught over all modules and 19 of
 20 in control logic with every run counted, 86.7% and 85.0% by the design's own bench alone, which is what binds at
 a release, and three survivors (recip_unit.sv:145, sync2.sv:15, seq_ctrl.sv:1004). The ``model_clamp`` run
