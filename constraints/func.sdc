@@ -6,8 +6,18 @@ if {![info exists board_load_pf]} { set board_load_pf 10.0 }
 if {![info exists po_clk_load_pf]} { set po_clk_load_pf $board_load_pf }
 if {![info exists po_data_load_pf]} { set po_data_load_pf $board_load_pf }
 
+# Core clock period: 8.696 ns for the 115 MHz grade, 8.000 ns for the 125 MHz grade. A sign-off run sets it, and the
+# layout flow passes it in CLK_PERIOD_NS.
+if {![info exists clk_period_ns]} {
+  if {[info exists ::env(CLK_PERIOD_NS)]} {
+    set clk_period_ns $::env(CLK_PERIOD_NS)
+  } else {
+    set clk_period_ns 8.696
+  }
+}
+
 # Core clock
-create_clock -name clk -period 8.696 [get_ports clk]
+create_clock -name clk -period $clk_period_ns [get_ports clk]
 
 # Phase link forwarded clock, both edges used
 create_clock -name ph_clk -period 20.0 [get_ports ph_clk]
@@ -85,57 +95,64 @@ set_max_delay 18.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
-# Crossings and asynchronous inputs
-set crossing_ns 8.0
+# Crossings and asynchronous inputs. A bound that ends in clk is one clk period. One that ends in ph_clk is half a
+# ph_clk period, since the receiver's registers use both its edges, and one that ends in spi_clk is half an spi_clk
+# period, since spi_miso is loaded on its falling edge. A Gray pointer is also held to one period of its launching
+# clock, so that no two of its steps are in flight together. Board-facing bounds and the lockup latches' stay fixed
+# in ns.
+set board_bound_ns 8.0
+set to_clk_ns $clk_period_ns
+set to_ph_clk_ns 10.0
+set to_spi_clk_ns 20.0
 
 # irq is a level that the host reads without a clock, so it gets a bound instead of a budget
-set_max_delay $crossing_ns -to [get_ports irq]
+set_max_delay $board_bound_ns -to [get_ports irq]
 set_false_path -hold -to [get_ports irq]
 
 # rst_n asserts asynchronously and is released through the reset synchronisers
-set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $board_bound_ns -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # sync is asynchronous and enters through its synchroniser
-set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports sync]
+set_max_delay $board_bound_ns -ignore_clock_latency -from [get_ports sync]
 set_false_path -hold -from [get_ports sync]
 
 # spi_cs_n is asynchronous to clk and enters the register clock's request through its synchroniser. The bound
-# counts the port's 10 ns input delay against spi_clk, so it is 18 ns for 8 ns inside the chip.
-set_max_delay [expr {$crossing_ns + 10.0}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
+# counts the port's 10 ns input delay against spi_clk, so it adds 10 ns to the clk period inside the chip.
+set_max_delay [expr {$to_clk_ns + 10.0}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]
 
 # FIFO write pointer into clk, Gray coded, so its bits must arrive within one clk period of each other
-set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_ph_rx.wr_gray*}] -to [get_clocks clk]
+set_max_delay $to_clk_ns -ignore_clock_latency -from [get_cells {u_core.u_ph_rx.wr_gray*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_core.u_ph_rx.wr_gray*}] -to [get_clocks clk]
 
-# FIFO read pointer into ph_clk, Gray coded
-set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_ph_rx.rd_gray*}] -to [get_clocks ph_clk]
+# FIFO read pointer into ph_clk, Gray coded and launched by clk
+set_max_delay [expr {min($to_ph_clk_ns, $clk_period_ns)}] -ignore_clock_latency -from [get_cells {u_core.u_ph_rx.rd_gray*}] -to [get_clocks ph_clk]
 set_false_path -hold -from [get_cells {u_core.u_ph_rx.rd_gray*}] -to [get_clocks ph_clk]
 
 # FIFO words are read in clk only after the synchronised write pointer shows them, two clk cycles after the write
-set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_ph_rx.g_fifo_row*}] -to [get_clocks clk]
+set_max_delay $to_clk_ns -ignore_clock_latency -from [get_cells {u_core.u_ph_rx.g_fifo_row*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_core.u_ph_rx.g_fifo_row*}] -to [get_clocks clk]
 
 # Receiver soft reset asserts the ph_clk side asynchronously, and its release is synchronised there
-set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_clk_rst.ph_run*}] -to [get_clocks ph_clk]
+set_max_delay $to_ph_clk_ns -ignore_clock_latency -from [get_cells {u_core.u_clk_rst.ph_run*}] -to [get_clocks ph_clk]
 set_false_path -hold -from [get_cells {u_core.u_clk_rst.ph_run*}] -to [get_clocks ph_clk]
 
 # The ph_clk side's out-of-reset flag enters clk through a synchroniser
-set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {u_core.u_clk_rst.u_sync_rst_ph.q*}] -to [get_clocks clk]
+set_max_delay $to_clk_ns -ignore_clock_latency -from [get_cells {u_core.u_clk_rst.u_sync_rst_ph.q*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_core.u_clk_rst.u_sync_rst_ph.q*}] -to [get_clocks clk]
 
 # SPI request toggle into clk through its synchroniser, with command, address and data held until it is seen
 set spi_held [get_cells {u_core.u_spi.req_toggle* u_core.u_spi.req_write* u_core.u_spi.req_addr* u_core.u_spi.req_wdata*}]
-set_max_delay $crossing_ns -ignore_clock_latency -from $spi_held -to [get_clocks clk]
+set_max_delay $to_clk_ns -ignore_clock_latency -from $spi_held -to [get_clocks clk]
 set_false_path -hold -from $spi_held -to [get_clocks clk]
 
 # SPI acknowledge toggle into spi_clk through its synchroniser, with the read data held since the request
 set spi_answer [get_cells {u_core.u_spi.ack_toggle* u_core.u_spi.read_data*}]
-set_max_delay $crossing_ns -ignore_clock_latency -from $spi_answer -to [get_clocks spi_clk]
+set_max_delay $to_spi_clk_ns -ignore_clock_latency -from $spi_answer -to [get_clocks spi_clk]
 set_false_path -hold -from $spi_answer -to [get_clocks spi_clk]
 
 # Scan lockup latches pass scan data between clocks only while scan_en is high, which functional mode never has,
-# so each crossing through one is bounded rather than timed against the two clocks
-set_max_delay $crossing_ns -ignore_clock_latency -from [get_cells {scan_cross_*}]
+# so each crossing through one is bounded rather than timed against the two clocks, fixed in ns
+set_max_delay $board_bound_ns -ignore_clock_latency -from [get_cells {scan_cross_*}]
 set_false_path -hold -from [get_cells {scan_cross_*}]

@@ -5,6 +5,9 @@ export DESIGN_NICKNAME = spc
 export PLATFORM        = ihp-sg13g2
 export SDC_FILE        = $(SPC_ROOT)/constraints/func.sdc
 
+# The layout closes at the 125 MHz grade, and sign-off also judges it at 115 MHz
+export CLK_PERIOD_NS   = 8.000
+
 # Memories and corners
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist

@@ -26,6 +26,9 @@ stamp = $(STAMP_DIR)/$(1).sum
 .PHONY: FORCE
 FORCE:
 
+# The layout closes at the clk period that flow/config.mk gives (the 125 MHz grade), and its reports time that
+FLOW_CLK_PERIOD_NS := $(shell sed -n 's/^export CLK_PERIOD_NS *= *//p' flow/config.mk)
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/equivalence.mk
@@ -60,6 +63,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(call stamp,floorplan)
 place: $(FLOW_BUILD)/place.png
 
 REPORT_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_RESULTS=$(RESULTS) FLOW_REPORTS=$(REPORTS) SPC_ROOT=$(SPC_ROOT) \
+             CLK_PERIOD_NS=$(FLOW_CLK_PERIOD_NS) \
              PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TRUNK_BUFFER=sg13g2_buf_16 TRUNK_STEP=400
 
 STAMP_place = flow/sync_pairs.tcl flow/scan_chains.tcl flow/repair_place.tcl flow/check_placed.tcl

@@ -15,11 +15,12 @@ gds = "build/flow/spc_chip.gds"
 # range of 0.12 to 3.0 ns (10 to 90%): once as it stands and once with -D input_edge_ns=0.12.
 [vars]
 input_edge_ns = "3.0"
+clk_period_ns = "8.696"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { input_edge_ns = "$input_edge_ns", board_load_pf = "10.0" }
+vars = { input_edge_ns = "$input_edge_ns", board_load_pf = "10.0", clk_period_ns = "$clk_period_ns" }
 
 [[mode]]
 name = "shift"
