@@ -5,8 +5,8 @@ export DESIGN_NICKNAME = spc
 export PLATFORM        = ihp-sg13g2
 export SDC_FILE        = $(SPC_ROOT)/constraints/func.sdc
 
-# The layout closes at the 125 MHz grade, and sign-off also judges it at 115 MHz
-export CLK_PERIOD_NS   = 8.000
+# Clock period of the layout
+include $(SPC_ROOT)/flow/period.mk
 
 # Memories and corners
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -58,6 +58,12 @@ export POST_CTS_TCL           = $(SPC_ROOT)/flow/cts_repair.tcl
 export SPC_SDC                = $(SPC_ROOT)/constraints/func.sdc
 export HOLD_SLACK_MARGIN      = 0.1
 
+# Clock leaf delays behind the tree: the clock plan's flop spread and SRAM lead, less what routing added to the
+# spread of release 2.0's tree, and the cell that delays clock pins
+export CLOCK_FLOP_SPREAD = 0.30
+export CLOCK_SRAM_LEAD   = 0.15
+export CLOCK_LEAF_BUFFER = sg13g2_buf_4
+
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -71,11 +77,7 @@ export POST_GLOBAL_ROUTE_TCL = $(SPC_ROOT)/flow/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(SPC_ROOT)/flow/decap.tcl
 export DECAP_TARGET_PF      = 1200
 
-# Routed ECO: the clock plan's flop spread and SRAM lead, with a little margin, the cell that delays clock
-# pins, and the slack to keep
-export ECO_FLOP_SPREAD   = 0.33
-export ECO_SRAM_LEAD     = 0.2
-export ECO_CLOCK_BUFFER  = sg13g2_buf_4
+# Routed ECO: the slack to keep
 export ECO_HOLD_MARGIN   = 0.05
 
 # Sign-off's extraction puts more capacitance on the nets than the flow's: on the worst path of release 2.0's first
