@@ -11,7 +11,7 @@ SYNTH_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SYNTH_ENV = SYNTH_TOP=spc_chip SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc CLK_PERIOD_NS=$(FLOW_CLK_PERIOD_NS) \
             SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SCAN_MARGIN=$(SYNTH_SCAN_MARGIN) PLATFORM_DIR=$(SYNTH_PLATFORM_DIR)
 
-STAMP_synth = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/synth.mk flow/config.mk
+STAMP_synth = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/synth.mk flow/period.mk
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 	mkdir -p $(SYNTH_DIR)
