@@ -6,9 +6,18 @@ read_sdc $::env(SPC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Delay the early leaves, the position link's and the memories' clocks before any repair, so that repair, routing
+# and the routed ECO all time the final tree
+source $::env(SPC_ROOT)/flow/clock_leaves.tcl
+
 # Repair setup and hold at both corners with the margins of the settings, then legalise
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# List the worst clk paths behind the tree
+set reports $::env(REPORTS_DIR)
+set stage_name cts
+source $::env(SPC_ROOT)/flow/worst_paths.tcl

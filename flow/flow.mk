@@ -26,8 +26,8 @@ stamp = $(STAMP_DIR)/$(1).sum
 .PHONY: FORCE
 FORCE:
 
-# The layout closes at the clk period that flow/config.mk gives (the 125 MHz grade), and its reports time that
-FLOW_CLK_PERIOD_NS := $(shell sed -n 's/^export CLK_PERIOD_NS *= *//p' flow/config.mk)
+# The layout's clk period, which its reports time too
+FLOW_CLK_PERIOD_NS := $(shell sed -n 's/^export CLK_PERIOD_NS *= *//p' flow/period.mk)
 
 include tools/synth.mk
 include tools/layout.mk
@@ -37,7 +37,7 @@ include tools/checks.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SPC_ROOT)/flow/config.mk \
        WORK_HOME=$(FLOW_BUILD) SPC_ROOT=$(SPC_ROOT) NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(LAYOUT_TOOL) \
        CTS_ARGS="$(LAYOUT_CTS_ARGS)"
-FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/pads.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl \
+FLOORPLAN_SCRIPTS = flow/config.mk flow/period.mk flow/outline.tcl flow/pads.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl \
                     flow/pdn.tcl flow/check_supplies.tcl
 
 .PHONY: synth floorplan place global-route
@@ -71,8 +71,8 @@ STAMP_place = flow/sync_pairs.tcl flow/scan_chains.tcl flow/repair_place.tcl flo
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call stamp,place)
 	$(ORFS) do-place
 
-STAMP_place_report = flow/place_report.tcl flow/trunk_estimate.tcl constraints/func.sdc constraints/shift.sdc \
-                     scripts/check_floorplan.py
+STAMP_place_report = flow/place_report.tcl flow/worst_paths.tcl flow/trunk_estimate.tcl constraints/func.sdc constraints/shift.sdc \
+                     scripts/check_floorplan.py scripts/worst_paths.py
 
 $(FLOW_BUILD)/place.def: $(RESULTS)/3_place.odb $(call stamp,place_report)
 	for mode in func shift; do \
@@ -81,6 +81,7 @@ $(FLOW_BUILD)/place.def: $(RESULTS)/3_place.odb $(call stamp,place_report)
 	  grep -E "^(Setup|Check|Constraints|Trunk|Wrote)" $(FLOW_BUILD)/place_report_$$mode.log; \
 	done
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def --config flow/config.mk --netlist $(SYNTH_NETLIST)
+	python3 scripts/worst_paths.py $(REPORTS)/place_worst.txt
 
 STAMP_picture = flow/picture.tcl
 
@@ -100,7 +101,8 @@ global-route: $(FLOW_BUILD)/place.def flow/global_route.tcl
 
 cts: $(RESULTS)/4_cts.odb
 
-STAMP_cts = flow/pre_cts.tcl flow/clock_root.tcl flow/po_launch.tcl flow/cts_repair.tcl tools/layout.mk
+STAMP_cts = flow/pre_cts.tcl flow/clock_root.tcl flow/po_launch.tcl flow/cts_repair.tcl flow/clock_leaves.tcl \
+            flow/clock_arrivals.tcl flow/worst_paths.tcl flow/config.mk tools/layout.mk
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,cts)
 	$(ORFS) do-cts
@@ -126,7 +128,7 @@ $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb $(call stamp,route)
 # Routed ECO: SRAM clock delays, then setup and hold repair on extracted parasitics
 eco: $(RESULTS)/5_2_route.odb
 
-STAMP_eco = flow/eco.tcl
+STAMP_eco = flow/eco.tcl flow/clock_arrivals.tcl flow/worst_paths.tcl tools/eco_routing.tcl
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_drt.odb $(call stamp,eco)
 	$(ORFS) run RUN_SCRIPT=$(SPC_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco > /dev/null

@@ -74,6 +74,10 @@ foreach group {clk ph_clk spi_clk po_clk asynchronous {path delay}} {
 report_checks -path_delay max -group_path_count 300 -format end -digits 3 > $reports/place_paths_end.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/place_paths.rpt
 report_tns -digits 3 > $reports/place_tns.rpt
+if {$mode eq "func"} {
+  set stage_name place
+  source $root/flow/worst_paths.tcl
+}
 
 # Write the placed design for sign-off and the picture
 write_def $::env(FLOW_BUILD)/place.def
