@@ -13,13 +13,30 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 sys.path.insert(0, HERE)
 
 from spc import map_interp, solver  # noqa: E402
-from spc.chip import Ambiguous  # noqa: E402
+from spc.chip import Ambiguous, TIMING  # noqa: E402
 from stage import Stage  # noqa: E402
-from vectors import Bench, MASK32, SOLVE_EN, RX_RST, SOLVER_RST, PO_RST  # noqa: E402
+from vectors import Bench, HEADER, MASK32, PERIOD_PS, SOLVE_EN, RX_RST, SOLVER_RST, PO_RST  # noqa: E402
 
 OUTPUT = os.path.join(ROOT, "tests", "cases", "bench")
 US = 1000000
-INTERVAL = 10 * US
+
+# Clock period and frame interval of the vectors. The defaults are the 115 MHz grade's, whose vectors in
+# tests/cases/bench are locked; --period-ps and --interval-ns set them for another grade (main sets these two).
+#
+# Which times follow which setting:
+# - Frame spacing follows INTERVAL: every multiple or fraction of INTERVAL (run_frames, first_samples' 3/2 and 5/2,
+#   the frames at INTERVAL // 2 before enable), so that a frame interval is the same number of clk cycles (1,150)
+#   at every grade. A time placed from a frame two or more intervals back is written in intervals too.
+# - Spans in clk cycles follow the clock through bench.cycles(): the burst windows, BUSY_CYCLES, LOAD_TARGET,
+#   settle(), the landings of writes inside a solve, the SYNC_TIME delta.
+# - Offsets in US or ps that place an SPI transaction, a sync, a reset or a note a few microseconds before or after
+#   a frame stay in time: the SPI bit (40 ns) and ph_clk (20 ns) are the board's and do not change with the grade,
+#   and the generator's model rejects a read whose value these offsets would leave open. So do the idle window
+#   (20 us) and the gaps after SPI traffic.
+# - The stage moves per frame, so each run's trajectory and seeds stay the same at every grade.
+DEFAULT_INTERVAL = 10 * US
+INTERVAL = DEFAULT_INTERVAL
+PERIOD = PERIOD_PS
 EVENTS_ALL = 0x7F
 TRAVEL = 2.0e7
 TRAVEL_FRAMES = 60
@@ -31,6 +48,15 @@ BUSY_CYCLES = 874
 BURST_TIMING = {"accept": (6, 10), "solution": (726, 742), "busy": (872, 876)}
 BURST_PERIODS = 5
 BURST_OFFSETS = (250, 550)
+
+# Lower bound of a sample, start to its solution and to the end of its lookup, for the frames of the spi run whose
+# reads must fall inside the solve: the model's 600 cycles less a margin under the design's 730 (doc/verification.rst)
+COLLISION_MIN = 650
+
+
+def collision_timing():
+    return {"solution": (COLLISION_MIN, TIMING["solution"][1]), "busy": (COLLISION_MIN, TIMING["busy"][1])}
+
 
 # Commit of the frame that meets the load of a held sample, in cycles after that sample starts
 LOAD_TARGET = 13
@@ -52,8 +78,10 @@ def start_chip(bench, stage, reset_length=100000, load=True):
     return bench.spi_free
 
 
-def run_frames(bench, stage, count, start, interval=INTERVAL, measured=False, skip=()):
-    """Frames of the stage's trajectory every interval from start; returns their ids and the last edge."""
+def run_frames(bench, stage, count, start, interval=None, measured=False, skip=()):
+    """Frames of the stage's trajectory every interval (default INTERVAL) from start; returns their ids and the last edge."""
+    if interval is None:
+        interval = INTERVAL
     ids = []
     last = start
     for number in range(count):
@@ -96,7 +124,7 @@ def workload(stage, bench):
 
     # Sustained frames with reads of FRAMES between them
     count = 12
-    bench.note("sustained frames at 100 kHz", first - 5000)
+    bench.note("sustained frames at %s kHz" % ("%.4g" % (1e9 / INTERVAL)), first - 5000)
     bench.figure("full_start_ns", first)
     ids, last = run_frames(bench, stage, count, first, measured=True)
     for number in range(count - 1):
@@ -415,6 +443,11 @@ def spi(stage, bench):
     bench.note("calibration access during a solve, a command while busy", begin)
     bench.write("MEM_ADDR", 8 << 9 | 62, at=begin - 7 * US)
     bench.write("MEM_WDATA0", values.get((8, 62), 0x12345678) & MASK32 ^ 0xFFFF)
+    # The three SPI transactions after the landing take fixed time, so at a shorter clk period the STATUS read
+    # below falls more cycles into the solve. The model's lower bound of 600 cycles for a sample then leaves the
+    # busy bits open at 8 ns; the design takes about 730 cycles (doc/verification.rst), so this frame's sample is
+    # given COLLISION_MIN cycles at least, which changes no read at 8.696 ns.
+    bench.timing(begin, **collision_timing())
     frame_id, _, last = bench.frame(stage.next_phases(), at=begin)
     busy = bench.write_landing("MEM_CMD", 1, last + bench.cycles(30))
     bench.write("MEM_WDATA0", 0x0BADCAFE)
@@ -424,6 +457,7 @@ def spi(stage, bench):
     bench.read("MEM_RDATA0", at=busy + 12 * US)
     bench.read("MEM_RDATA1")
     bench.read("STATUS")
+    bench.timing(bench.spi_free, **TIMING)
     begin += 3 * INTERVAL
 
     bench.note("back-to-back calibration writes during a solve", begin)
@@ -436,7 +470,8 @@ def spi(stage, bench):
     bench.write("MEM_WDATA0", 0x11111111)
     bench.read("EVENTS", need=1 << 3)
     begin += 3 * INTERVAL
-    bench.mem_read(8, 63, at=begin - 20 * US)
+    # One interval after the frame of the writes above (20 us before the next case at 10 us frames)
+    bench.mem_read(8, 63, at=begin - 2 * INTERVAL)
 
     bench.note("calibration word rewritten with its own value during a solve", begin)
     bench.write("MEM_ADDR", 8 << 9 | 5, at=begin - 8 * US)
@@ -875,16 +910,16 @@ def make_stage(name, seed):
     return stage
 
 
-def generate(name, output):
+def generate(name, output, header=HEADER):
     """Write one run: a dry pass learns the profile points that the run reads, then the real pass loads them."""
     seed = SEEDS[name]
     stage = make_stage(name, seed)
-    dry = Bench(name, seed, dry=True)
+    dry = Bench(name, seed, period_ps=PERIOD, dry=True)
     RUNS[name](stage, dry)
     dry.finish(None)
     stage = make_stage(name, seed)
     stage.points = {(memory, word) for memory, word in dry.chip.touched if memory < 8}
-    bench = Bench(name, seed)
+    bench = Bench(name, seed, period_ps=PERIOD, header=header)
     RUNS[name](stage, bench)
     summary = bench.finish(os.path.join(output, name + ".vec"))
     if name == "numerics":
@@ -897,23 +932,45 @@ def generate(name, output):
 
 
 def main():
+    global INTERVAL, PERIOD
     parser = argparse.ArgumentParser(description="Write the chip testbench vectors.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
-    parser.add_argument("--output", default=OUTPUT)
+    parser.add_argument("--output", default=None,
+                        help="folder to write (default: tests/cases/bench, for the default period and interval only)")
+    parser.add_argument("--period-ps", type=int, default=PERIOD_PS,
+                        help="clk period in ps (default: %(default)s, the 115 MHz grade)")
+    parser.add_argument("--interval-ns", type=int, default=DEFAULT_INTERVAL // 1000,
+                        help="phase frame interval in ns (default: %(default)s)")
     options = parser.parse_args()
-    os.makedirs(options.output, exist_ok=True)
+    unknown = [name for name in options.runs if name not in RUNS]
+    if unknown:
+        parser.error("unknown runs: %s (runs: %s)" % (", ".join(unknown), ", ".join(RUNS)))
+    if options.period_ps <= 0 or options.interval_ns <= 0:
+        parser.error("--period-ps and --interval-ns must be positive")
+    PERIOD = options.period_ps
+    INTERVAL = options.interval_ns * 1000
+    header = HEADER
+    if PERIOD != PERIOD_PS or INTERVAL != DEFAULT_INTERVAL:
+        if options.output is None:
+            parser.error("--period-ps or --interval-ns other than the default needs --output: "
+                         "tests/cases/bench holds the locked 115 MHz vectors")
+        header = HEADER.replace("gen_bench.py", "gen_bench.py --period-ps %d --interval-ns %d"
+                                % (PERIOD, INTERVAL // 1000))
+    output = options.output or OUTPUT
+    os.makedirs(output, exist_ok=True)
+    print("clk period %d ps, frames every %d ns (%.1f cycles)" % (PERIOD, INTERVAL // 1000, INTERVAL / PERIOD))
     for name in options.runs or RUNS:
         began = time.time()
         try:
-            summary = generate(name, options.output)
+            summary = generate(name, output, header)
         except Ambiguous as problem:
             sys.exit("%s: %s" % (name, problem))
         print("%-10s %3d phase frames, %3d position frames, %4d SPI transactions, %8.1f us (%.1f s)"
               % (name, summary["frames"], summary["outputs"], summary["spi"], summary["end_us"], time.time() - began))
         for case in summary.get("cases", []):
             print("           %s" % case)
-    with open(os.path.join(options.output, "runs.txt"), "w") as handle:
-        handle.write("# generated by tests/gen/gen_bench.py, do not edit\n")
+    with open(os.path.join(output, "runs.txt"), "w") as handle:
+        handle.write(header)
         for name in RUNS:
             handle.write(("+test=%s %s" % (name, PLUSARGS.get(name, ""))).strip() + "\n")
 
