@@ -4,37 +4,59 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+# The level's design file: design.json (115 MHz) by default, DESIGN=design_fast.json for the 125 MHz grade. Its
+# clk period, runs and vector folder are used, and each design file gets a build folder of its own.
+design=${DESIGN:-design.json}
+if [ ! -f "$design" ]; then
+  echo "$design does not exist"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+if [ "$design" = design.json ]; then
+  build=${BENCH_BUILD:-build/tb}
+else
+  build=${BENCH_BUILD:-build/tb_$(basename "$design" .json)}
+fi
 jobs=${BENCH_JOBS:-2}
 python=${PYTHON:-python3}
-vectors=tests/cases/bench
 mkdir -p "$build"
-
-# Generate the vectors only where none are committed. The committed vectors are locked, and a checkout gives the
-# files arbitrary dates, so a date comparison would regenerate them at random.
-if ! ls $vectors/*.vec > /dev/null 2>&1; then
-  echo "generating vectors"
-  $python tests/gen/gen_bench.py || { echo "vector generation failed"; echo "0 passed, 1 failed"; exit 1; }
-fi
+echo "design file $design, build folder $build"
 
 # Collect the design files and the runs
 read_design() {
-  $python - "$1" <<'EOF'
+  $python - "$design" "$1" <<'EOF'
 import json, os, sys
-design = json.load(open("design.json")) if os.path.exists("design.json") else {}
+design = json.load(open(sys.argv[1])) if os.path.exists(sys.argv[1]) else {}
 bench = design.get("bench") or {}
-if sys.argv[1] == "files":
+if sys.argv[2] == "files":
     files = list(design.get("files") or [])
     print("\n".join(files))
-elif sys.argv[1] == "runs":
+elif sys.argv[2] == "runs":
     runs = bench.get("plusargs")
     if runs:
         print("\n".join(runs))
-elif sys.argv[1] == "period":
+elif sys.argv[2] == "period":
     clocks = design.get("clocks") or []
     print(clocks[0]["period_ns"] if clocks and clocks[0].get("period_ns") else "")
+elif sys.argv[2] == "data":
+    print((bench.get("data") or ["tests/cases/bench"])[0])
 EOF
 }
+
+vectors=$(read_design data)
+
+# Generate the vectors only where none are committed. The committed vectors are locked, and a checkout gives the
+# files arbitrary dates, so a date comparison would regenerate them at random. Only the default folder is written
+# here: another grade's vectors need the generator's --period-ps, --interval-ns and --output.
+if ! ls $vectors/*.vec > /dev/null 2>&1; then
+  if [ "$vectors" != tests/cases/bench ]; then
+    echo "$vectors has no vectors: write them with tests/gen/gen_bench.py --period-ps, --interval-ns and --output"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  echo "generating vectors"
+  $python tests/gen/gen_bench.py || { echo "vector generation failed"; echo "0 passed, 1 failed"; exit 1; }
+fi
 
 mapfile -t design_files < <(read_design files | grep -v "^$")
 if [ ${#design_files[@]} -eq 0 ]; then
@@ -54,7 +76,8 @@ fi
 # Runs built with a transport delay in the delay cell model, so that the position link's pin timing shows. Sign-off
 # never sets the define, so these runs are the bench's own.
 cell_delay_ps=250
-cell_runs=("+test=po_delay +verilator+rand+reset+2 +verilator+seed+17")
+# The design's po_delay run, so that its vectors and period follow the design file.
+mapfile -t cell_runs < <(printf '%s\n' "${runs[@]}" | grep -E '(^| )\+test=po_delay( |$)')
 
 # Keep only the named runs
 pick() {
@@ -119,7 +142,7 @@ run_list() {
   shift 2
   local run name log start code seconds verdict
   for run in "$@"; do
-    name=$prefix$(echo "$run" | sed 's/^+//; s/ +/,/g')
+    name=$prefix$(echo "$run" | sed 's/^+//; s/ +/,/g; s|/|_|g')
     log="$build/run.$name.log"
     start=$(date +%s.%N)
     read -r -a arguments <<< "$run"
