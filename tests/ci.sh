@@ -85,6 +85,7 @@ step top-layer-check bash tests/top_layer/run.sh
 step scan-order-check bash tests/scan_order/run.sh
 step board-settings-check bash tests/board_settings/run.sh
 step pad-list-check bash tests/pads/run.sh
+step levels-check bash tests/levels/run.sh
 step decap-check bash tests/decap/run.sh
 step power-breakdown-check bash tests/power_breakdown/run.sh
 
