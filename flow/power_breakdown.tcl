@@ -48,6 +48,8 @@ puts $file "window $window"
 puts $file "database $database"
 puts $file "database_time [clock format [file mtime $database] -format {%Y-%m-%dT%H:%M:%S}]"
 puts $file "saif $saif"
+puts $file "vectors $vectors"
+puts $file "clk_period_ns $clk_period_ns"
 puts $file "parasitics $parasitics"
 puts $file "annotated_pins $annotated"
 puts $file "corner typical"
@@ -142,4 +144,4 @@ puts "Breakdown: clock pins of [llength $registers] registers in [expr {[clock m
 puts $file "end $count [dict size $net_ids] [llength $registers]"
 close $file
 file rename -force $part $instances_file
-puts "Breakdown: window $window, wrote $instances_file"
+puts "Breakdown: window $window of $vectors at clk $clk_period_ns ns, wrote $instances_file"

@@ -28,6 +28,8 @@ puts $file "window $window"
 puts $file "database $database"
 puts $file "database_time [clock format [file mtime $database] -format {%Y-%m-%dT%H:%M:%S}]"
 puts $file "saif $saif"
+puts $file "vectors $vectors"
+puts $file "clk_period_ns $clk_period_ns"
 puts $file "parasitics $parasitics"
 puts $file "annotated_pins $annotated"
 dict for {group values} $groups {
@@ -44,7 +46,7 @@ if {[info exists ::env(POWER_DROP_DIR)] && $::env(POWER_DROP_DIR) ne ""} {
   }
 }
 close $file
-puts [format "Power: %s window, standard cells %.3f mW, macros %.3f mW, pads %.3f mW, total %.3f mW" $window \
-  [expr {$standard * 1e3}] [expr {[lindex [dict get $groups Macro] 3] * 1e3}] \
+puts [format "Power: %s window of %s at clk %s ns, standard cells %.3f mW, macros %.3f mW, pads %.3f mW, total %.3f mW" \
+  $window $vectors $clk_period_ns [expr {$standard * 1e3}] [expr {[lindex [dict get $groups Macro] 3] * 1e3}] \
   [expr {[lindex [dict get $groups Pad] 3] * 1e3}] [expr {[lindex [dict get $groups Total] 3] * 1e3}]]
 puts "Power: wrote $figures_file"

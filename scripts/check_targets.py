@@ -119,6 +119,8 @@ def main():
     parser.add_argument("--power-full", required=True)
     parser.add_argument("--power-idle", required=True)
     parser.add_argument("--workload", required=True, help="bench verdict of the workload run on the netlist")
+    parser.add_argument("--vectors", help="workload vectors that the power figures must rest on")
+    parser.add_argument("--period-ns", help="clk period in ns that the power figures must rest on")
     parser.add_argument("--source", help="note of the stage that the database was copied from")
     parser.add_argument("--out", required=True)
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -302,6 +304,15 @@ def main():
         for figures in (full, idle):
             if figures["database"] != args.database or figures["database_time"] != database_time:
                 raise ValueError(f"{figures['window']} made from {figures['database']} of {figures['database_time']}")
+            if args.vectors and figures.get("vectors") != args.vectors:
+                raise ValueError(f"{figures['window']} rests on {figures.get('vectors', 'unnamed vectors')}, "
+                                 f"not {args.vectors}")
+            if args.period_ns and abs(float(figures.get("clk_period_ns", "nan")) - float(args.period_ns)) > 1e-6:
+                raise ValueError(f"{figures['window']} rests on clk {figures.get('clk_period_ns', 'unnamed')} ns, "
+                                 f"not {args.period_ns} ns")
+        if (full.get("vectors"), full.get("clk_period_ns")) != (idle.get("vectors"), idle.get("clk_period_ns")):
+            raise ValueError("the full and idle windows rest on different vectors or clk periods")
+        grade = f", {full.get('vectors', 'vectors not named')} at clk {full.get('clk_period_ns', '?')} ns"
         full_mw = float(full["standard_cell_mw"])
         idle_mw = float(idle["standard_cell_mw"])
         if full_mw <= 0.0:
@@ -312,7 +323,7 @@ def main():
         passed = bench.startswith("bench BENCH PASS")
         note = "" if passed else f", but the workload run failed: {bench}"
         record("idle power", f"at most {IDLE_POWER_PCT:g}% of full load",
-               f"{share:.1f}% ({idle_mw:.2f} of {full_mw:.2f} mW){estimate}{note}",
+               f"{share:.1f}% ({idle_mw:.2f} of {full_mw:.2f} mW{grade}){estimate}{note}",
                share <= IDLE_POWER_PCT and passed, f"{power_source}, {os.path.basename(args.workload)}")
     except (OSError, KeyError, ValueError) as error:
         cannot("idle power", f"at most {IDLE_POWER_PCT:g}% of full load", str(error), power_source)

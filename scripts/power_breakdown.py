@@ -76,7 +76,8 @@ def read_instances(path):
                     if words[1:] != ["spc-power-instances", "1"]:
                         raise BreakdownError(f"{where}: unknown format {' '.join(words[1:])}")
                     data["header"]["format"] = words[1]
-                elif kind in ("window", "database", "database_time", "saif", "parasitics", "annotated_pins", "corner"):
+                elif kind in ("window", "database", "database_time", "saif", "vectors", "clk_period_ns", "parasitics",
+                              "annotated_pins", "corner"):
                     if len(words) < 2:
                         raise ValueError("no value")
                     data["header"][kind] = line.split(None, 1)[1].strip()
@@ -414,7 +415,8 @@ def mw(value):
 def write_figures(result, path):
     data = result["data"]
     lines = [f"{key} {data['header'][key]}" for key in
-             ("window", "corner", "database", "database_time", "saif", "parasitics", "annotated_pins")
+             ("window", "corner", "database", "database_time", "saif", "vectors", "clk_period_ns", "parasitics",
+              "annotated_pins")
              if key in data["header"]]
     lines.append(f"instances {len(data['insts'])}")
     for group in REPORT_GROUPS:
@@ -518,8 +520,9 @@ def write_rst(results, path):
     first = results[0]["data"]["header"]
     lines = [f"Power by group and by unit, typical corner, {first.get('parasitics', '')} parasitics, "
              f"from {first.get('database', '')} of {first.get('database_time', '')}; in mW.", ""]
-    spans = [(f"{window_title(result['window'])} ({os.path.basename(result['data']['header'].get('saif', ''))})", 4)
-             for result in results]
+    spans = [(f"{window_title(result['window'])} ({os.path.basename(result['data']['header'].get('saif', ''))}, "
+              f"{result['data']['header'].get('vectors', 'vectors not named')} at clk "
+              f"{result['data']['header'].get('clk_period_ns', '?')} ns)", 4) for result in results]
     rows = []
     for group in GROUPS[:4] + ("standard_cell",) + GROUPS[4:] + ("total",):
         row = [GROUP_TITLES[group]]
@@ -620,6 +623,10 @@ def main():
                 raise BreakdownError(f"{path}: window {window} given twice")
             check = args.check_figures.format(window=window) if args.check_figures else None
             results.append(breakdown(data, args.tolerance, check))
+        grades = {(result["data"]["header"].get("vectors"), result["data"]["header"].get("clk_period_ns"))
+                  for result in results}
+        if len(grades) > 1:
+            raise BreakdownError("the windows rest on different vectors or clk periods: %s" % sorted(map(str, grades)))
     except BreakdownError as error:
         for path in outputs:
             if os.path.exists(path):
@@ -629,9 +636,11 @@ def main():
     for result in results:
         path = args.figures.format(window=result["window"])
         write_figures(result, path)
+        header = result["data"]["header"]
         print(f"Breakdown: {result['window']} window, standard cells {mw(result['standard']):.3f} mW "
               f"(report_power {mw(result['report_standard']):.3f}), total {mw(result['total']):.3f} mW "
-              f"(report_power {mw(result['data']['report']['Total'][3]):.3f}), wrote {path}")
+              f"(report_power {mw(result['data']['report']['Total'][3]):.3f}), from "
+              f"{header.get('vectors', 'vectors not named')} at clk {header.get('clk_period_ns', '?')} ns, wrote {path}")
     if args.rst:
         write_rst(results, args.rst)
         print(f"Breakdown: wrote {args.rst}")
