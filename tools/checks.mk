@@ -1,6 +1,30 @@
 # Project checks beyond sign-off
 
+# The speed grade whose level the workload activity and the power figures rest on: GRADE=115 (design.json, the
+# default) or GRADE=125 (design_fast.json). The level's design file gives the workload run's vectors (its +vectors,
+# else the testbench's default tests/cases/bench/workload.vec) and the clk period, and each grade has a checks folder
+# of its own. ACTIVITY_VECTORS and ACTIVITY_PERIOD_NS may still be set by hand.
+GRADE          ?= 115
+ifeq ($(GRADE),115)
+CHECK_LEVEL    ?= design.json
 CHECKS_DIR     ?= build/checks
+else ifeq ($(GRADE),125)
+CHECK_LEVEL    ?= design_fast.json
+CHECKS_DIR     ?= build/checks_fast
+else
+$(error GRADE is 115 or 125, not $(GRADE))
+endif
+CHECK_LEVEL_WORKLOAD := $(shell python3 -c 'import json, re, sys; d = json.load(open(sys.argv[1])); \
+  runs = [r for r in d["bench"]["plusargs"] if re.search(r"(^| )\+test=workload( |$$)", r)]; \
+  v = re.search(r"\+vectors=(\S+)", runs[0]) if runs else None; \
+  print(v.group(1) if v else "tests/cases/bench/workload.vec", "%.3f" % d["clocks"][0]["period_ns"])' $(CHECK_LEVEL) 2>/dev/null)
+ACTIVITY_VECTORS   ?= $(word 1,$(CHECK_LEVEL_WORKLOAD))
+ACTIVITY_PERIOD_NS ?= $(word 2,$(CHECK_LEVEL_WORKLOAD))
+ifeq ($(strip $(ACTIVITY_VECTORS)$(ACTIVITY_PERIOD_NS)),)
+$(error checks: $(CHECK_LEVEL) gives no workload run or clk period)
+endif
+CHECK_POWER_ENV = POWER_VECTORS=$(ACTIVITY_VECTORS) POWER_PERIOD_NS=$(ACTIVITY_PERIOD_NS)
+
 CHECK_THREADS  ?= 3
 CHECK_STAGES    = 6_final 5_route 4_cts 3_place
 CHECK_STAGE    ?= $(firstword $(foreach stage,$(CHECK_STAGES),$(wildcard $(RESULTS)/$(stage).odb)))
@@ -8,7 +32,8 @@ CHECK_ODB       = $(CHECKS_DIR)/stage/stage.odb
 CHECK_SPEF      = $(CHECKS_DIR)/stage/stage.spef
 CHECK_SYNTH     = $(CHECKS_DIR)/stage/synth.v
 CHECK_NETLIST   = $(CHECKS_DIR)/stage/spc_chip_sim.v
-CHECK_ENV       = SPC_ROOT=$(SPC_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+# The grade's clk period reaches constraints/func.sdc in every layout check
+CHECK_ENV       = SPC_ROOT=$(SPC_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 CLK_PERIOD_NS=$(ACTIVITY_PERIOD_NS)
 CHECK_LAYOUT    = $(LAYOUT_TOOL) -threads $(CHECK_THREADS) -exit
 BOARD_CASES    ?= po_clk1_data10 po_clk10_data1 po_clk1_data7 po_clk7_data1 ph_edge3p0
 BOARD_CORNERS   = slow typ fast
@@ -79,19 +104,20 @@ check-clock: $(CHECK_ODB) flow/clock_report.tcl flow/stage_parasitics.tcl
 
 # Workload activity of the stage's netlist, then power of each window. The bench's verdict on the run goes to
 # bench.txt, and the targets check fails the figures unless it passed.
-CHECK_ACTIVITY = $(addprefix $(CHECKS_DIR)/activity/,saif/full.saif saif/idle.saif bench.txt)
+CHECK_ACTIVITY = $(addprefix $(CHECKS_DIR)/activity/,saif/full.saif saif/idle.saif bench.txt activity.txt)
 
-$(CHECK_ACTIVITY) &: $(CHECK_NETLIST) tb/spc_tb.sv tests/cases/bench/workload.vec tools/workload_activity.sh \
+$(CHECK_ACTIVITY) &: $(CHECK_NETLIST) tb/spc_tb.sv $(ACTIVITY_VECTORS) tools/workload_activity.sh \
     scripts/activity_main.cpp scripts/saif_window.py
-	ACTIVITY_THREADS=$(CHECK_THREADS) bash tools/workload_activity.sh $(CHECK_NETLIST) $(CHECKS_DIR)/activity
+	ACTIVITY_THREADS=$(CHECK_THREADS) ACTIVITY_VECTORS=$(ACTIVITY_VECTORS) ACTIVITY_PERIOD_NS=$(ACTIVITY_PERIOD_NS) \
+	  bash tools/workload_activity.sh $(CHECK_NETLIST) $(CHECKS_DIR)/activity
 
 check-power: $(CHECK_ACTIVITY) flow/power_report.tcl flow/power_load.tcl flow/stage_parasitics.tcl flow/supply_drop.tcl
 	@status=0; for window in full idle; do \
-	  $(CHECK_ENV) POWER_WINDOW=$$window POWER_ODB=$(CHECK_ODB) POWER_SPEF=$(CHECK_SPEF) \
+	  $(CHECK_ENV) $(CHECK_POWER_ENV) POWER_WINDOW=$$window POWER_ODB=$(CHECK_ODB) POWER_SPEF=$(CHECK_SPEF) \
 	    POWER_SAIF=$(CHECKS_DIR)/activity/saif/$$window.saif POWER_FIGURES=$(CHECKS_DIR)/power_$$window.txt \
 	    POWER_DROP_DIR=$(CHECKS_DIR)/drop_$$window \
 	    $(CHECK_LAYOUT) flow/power_report.tcl > $(CHECKS_DIR)/power_$$window.log 2>&1 || status=1; \
-	  grep -E "^Power: (.* window|.*annotated)|^Drop: |Error" $(CHECKS_DIR)/power_$$window.log; \
+	  grep -E "^Power: (.* window|.*annotated|activity from)|^Drop: |Error" $(CHECKS_DIR)/power_$$window.log; \
 	done; exit $$status
 
 # Power of each window by group and by unit from every instance's power, loaded as check-power loads it, then the
@@ -99,7 +125,7 @@ check-power: $(CHECK_ACTIVITY) flow/power_report.tcl flow/power_load.tcl flow/st
 check-power-breakdown: $(CHECK_ACTIVITY) flow/power_breakdown.tcl flow/power_load.tcl flow/stage_parasitics.tcl \
     scripts/power_breakdown.py
 	@status=0; for window in full idle; do \
-	  $(CHECK_ENV) POWER_WINDOW=$$window POWER_ODB=$(CHECK_ODB) POWER_SPEF=$(CHECK_SPEF) \
+	  $(CHECK_ENV) $(CHECK_POWER_ENV) POWER_WINDOW=$$window POWER_ODB=$(CHECK_ODB) POWER_SPEF=$(CHECK_SPEF) \
 	    POWER_SAIF=$(CHECKS_DIR)/activity/saif/$$window.saif POWER_INSTANCES=$(CHECKS_DIR)/power_instances_$$window.txt \
 	    $(CHECK_LAYOUT) flow/power_breakdown.tcl > $(CHECKS_DIR)/power_breakdown_$$window.log 2>&1 || status=1; \
 	  grep -E "^Breakdown: (window|.*instances and)|Error" $(CHECKS_DIR)/power_breakdown_$$window.log; \
@@ -150,5 +176,5 @@ check-targets: $(CHECKS_DIR)/stage/stage.def
 	python3 scripts/check_targets.py --def $(CHECKS_DIR)/stage/stage.def --database $(CHECK_ODB) \
 	  --netlist $(CHECK_SYNTH) $(if $(START_NETLIST),--start-netlist $(START_NETLIST)) --clock $(CHECKS_DIR)/clock_slow.txt --clock $(CHECKS_DIR)/clock_fast.txt \
 	  --power-full $(CHECKS_DIR)/power_full.txt --power-idle $(CHECKS_DIR)/power_idle.txt \
-	  --workload $(CHECKS_DIR)/activity/bench.txt \
+	  --workload $(CHECKS_DIR)/activity/bench.txt --vectors $(ACTIVITY_VECTORS) --period-ns $(ACTIVITY_PERIOD_NS) \
 	  --source $(CHECKS_DIR)/stage/source.txt --out $(CHECKS_DIR)/targets.txt

@@ -1,5 +1,9 @@
 #!/usr/bin/env bash
 # Workload activity of a netlist in poppy
+#
+# The level being measured gives the workload vectors and the clk period: ACTIVITY_VECTORS and ACTIVITY_PERIOD_NS,
+# by default the 115 MHz grade's (tests/cases/bench/workload.vec at 8.696 ns). The vectors' header must name the
+# same clock, as the testbench requires, and OUT_DIR/activity.txt records both for the power checks.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -7,14 +11,25 @@ cd "$(dirname "$0")/.."
 netlist=${1:-}
 out=${2:-}
 threads=${ACTIVITY_THREADS:-3}
-vectors=tests/cases/bench/workload.vec
+vectors=${ACTIVITY_VECTORS:-tests/cases/bench/workload.vec}
+period_ns=${ACTIVITY_PERIOD_NS:-8.696}
 bench=tb/spc_tb.sv
-[ -n "$netlist" ] && [ -n "$out" ] || { echo "usage: tools/workload_activity.sh NETLIST OUT_DIR"; exit 1; }
+[ -n "$netlist" ] && [ -n "$out" ] || {
+  echo "usage: [ACTIVITY_VECTORS=FILE ACTIVITY_PERIOD_NS=NS] tools/workload_activity.sh NETLIST OUT_DIR"; exit 1; }
 for file in "$netlist" "$vectors" "$bench"; do
   [ -f "$file" ] || { echo "activity: $file not found"; exit 1; }
 done
+[[ "$period_ns" =~ ^[0-9]+(\.[0-9]+)?$ ]] || { echo "activity: clk period '$period_ns' is not a number of ns"; exit 1; }
+period_ps=$(awk -v ns="$period_ns" 'BEGIN { printf "%d", ns * 1000 + 0.5 }')
+header_ps=$(awk '$1 == "H" { print $2; exit }' "$vectors")
+[[ "$header_ps" =~ ^[0-9]+$ ]] || { echo "activity: $vectors has no H header"; exit 1; }
+if [ $((period_ps * 100)) -gt $((header_ps * 101)) ] || [ $((period_ps * 100)) -lt $((header_ps * 99)) ]; then
+  echo "activity: $vectors was generated for a $header_ps ps clock, not $period_ns ns"
+  exit 1
+fi
 mkdir -p "$out/saif"
-rm -f "$out"/saif/*.saif "$out"/run.log "$out"/rtl.log "$out"/bench.txt
+rm -f "$out"/saif/*.saif "$out"/run.log "$out"/rtl.log "$out"/bench.txt "$out"/activity.txt
+echo "activity: $vectors ($header_ps ps header) at clk $period_ns ns"
 
 # Take the window times from the figure marks of the workload vectors
 read_mark() {
@@ -55,8 +70,8 @@ build "$out/obj_rtl" tb/cells/*.v "${rtl[@]}"
 
 # Run the workload on both. The RTL's activity goes to a folder of its own and is not used.
 run() {
-  timeout 3600 "$1/activity" +test=workload +verilator+rand+reset+2 +verilator+seed+11 +period_ns=8.696 \
-    +activity_windows=$windows +activity_dir="$2" > "$3" 2>&1
+  timeout 3600 "$1/activity" +test=workload +verilator+rand+reset+2 +verilator+seed+11 +vectors="$vectors" \
+    +period_ns="$period_ns" +activity_windows=$windows +activity_dir="$2" > "$3" 2>&1
 }
 echo "activity: running the workload"
 run "$out/obj" "$out/saif" "$out/run.log"
@@ -91,7 +106,8 @@ if diff -q <(grep '^BENCH' "$out/run.log") <(grep '^BENCH' "$out/rtl.log") > /de
 else
   same="unlike the RTL's ($rtl_verdict)"
 fi
-echo "bench $netlist_verdict, $same" | tee "$out/bench.txt"
+echo "bench $netlist_verdict, $same, from $vectors at clk $period_ns ns" | tee "$out/bench.txt"
+printf 'vectors %s\nclk_period_ns %s\n' "$vectors" "$period_ns" > "$out/activity.txt"
 if [ "$netlist_verdict" != "BENCH PASS" ]; then
   echo "activity: the workload run FAILED on the netlist; its windows are kept for the figures"
 else
