@@ -3,6 +3,8 @@
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/spc.toml
+# Speed grades, each judged by sign-off on the one layout: 115 MHz (spc) and 125 MHz (spc_fast)
+LEVELS  := spc spc_fast
 SIGNOFF_FLAGS ?=
 
 .PHONY: all test ci unit model bench function early signoff clean
@@ -29,24 +31,34 @@ bench:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Constraints and floorplan of the placed chip, before routing
+# Constraints and floorplan of the placed chip, before routing, at both grades and both ends of the board edge range
 early: place
-	$(SIGNOFF) run $(CONFIG) --early build/flow/place.def --out build/signoff/early
-	$(SIGNOFF) run $(CONFIG) --early build/flow/place.def -D input_edge_ns=0.12 --out build/signoff/early_sharp
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --early build/flow/place.def --out build/signoff/early_$$level || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --early build/flow/place.def -D input_edge_ns=0.12 \
+	    --out build/signoff/early_sharp_$$level || exit 1; \
+	done
 
 # Continuous integration: the README's test command
 test ci:
 	bash tests/ci.sh
 
-# Whole sign-off from a clean checkout. SIGNOFF_FLAGS takes --record for the run whose figures are kept, or
-# --release for the release bars. The timing at the sharp end of the board's edge range runs first, and its verdict
-# counts too. Releases 1.0 to 1.2 are rebuilt from their release commit (README).
+# Whole sign-off from a clean checkout: the layout is built once and judged at both grades. SIGNOFF_FLAGS takes
+# --record for the run whose figures are kept, or --release for the release bars. The timing at the sharp end of the
+# board's edge range runs first for each grade, and its verdict counts too. The two whole runs go side by side, as
+# three ran the machine out of memory. Releases 1.0 to 2.0 are rebuilt from their release commit (README).
 signoff: gds
 	status=0; mkdir -p build/signoff; \
-	$(SIGNOFF) run $(CONFIG) --only slack,electrical,clocks -D input_edge_ns=0.12 --out build/signoff/sharp_edges \
-	  || status=1; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) > build/signoff/spc.log 2>&1 || status=1; \
-	tail -4 build/signoff/spc.log; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only slack,electrical,clocks -D input_edge_ns=0.12 \
+	    --out build/signoff/sharp_edges_$$level || status=1; \
+	done; \
+	pids=; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do echo "== $$level"; tail -4 build/signoff/$$level.log; done; \
 	exit $$status
 
 clean:
