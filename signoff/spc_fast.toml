@@ -150,12 +150,12 @@ reason = "falling-edge capture and launch registers of the phase link and SPI, c
 top = "spc_tb"
 files = ["tb/spc_tb.sv"]
 plusargs = [
-  "+test=csr_traffic +vectors=tests/cases/power/csr_traffic.vec +verilator+rand+reset+2 +verilator+seed+41",
-  "+test=csr_idle +vectors=tests/cases/power/csr_idle.vec +verilator+rand+reset+2 +verilator+seed+42",
-  "+test=soft_resets +vectors=tests/cases/power/soft_resets.vec +verilator+rand+reset+2 +verilator+seed+43",
-  "+test=pin_resets +vectors=tests/cases/power/pin_resets.vec +verilator+rand+reset+2 +verilator+seed+44",
-  "+test=rx_wake +vectors=tests/cases/power/rx_wake.vec +verilator+rand+reset+2 +verilator+seed+45",
-  "+test=po_link +vectors=tests/cases/power/po_link.vec +verilator+rand+reset+2 +verilator+seed+46",
+  "+test=csr_traffic +vectors=tests/cases/power_125mhz/csr_traffic.vec +verilator+rand+reset+2 +verilator+seed+41",
+  "+test=csr_idle +vectors=tests/cases/power_125mhz/csr_idle.vec +verilator+rand+reset+2 +verilator+seed+42",
+  "+test=soft_resets +vectors=tests/cases/power_125mhz/soft_resets.vec +verilator+rand+reset+2 +verilator+seed+43",
+  "+test=pin_resets +vectors=tests/cases/power_125mhz/pin_resets.vec +verilator+rand+reset+2 +verilator+seed+44",
+  "+test=rx_wake +vectors=tests/cases/power_125mhz/rx_wake.vec +verilator+rand+reset+2 +verilator+seed+45",
+  "+test=po_link +vectors=tests/cases/power_125mhz/po_link.vec +verilator+rand+reset+2 +verilator+seed+46",
 ]
 
 # The chip testbench with probes bound into the clock gates, memory macros and po_clk multiplexers, so that
@@ -165,8 +165,8 @@ plusargs = [
 top = "spc_tb"
 files = ["tb/spc_tb.sv", "tests/probes/gate_probes.sv"]
 plusargs = [
-  "+test=po_delay +verilator+rand+reset+2 +verilator+seed+17",
-  "+test=workload +verilator+rand+reset+2 +verilator+seed+11",
+  "+test=po_delay +vectors=tests/cases/bench_125mhz/po_delay.vec +verilator+rand+reset+2 +verilator+seed+17",
+  "+test=workload +vectors=tests/cases/bench_125mhz/workload.vec +verilator+rand+reset+2 +verilator+seed+11",
 ]
 
 # Lane 0's clamp of a modelled length to -2^47 u, which no run inside the solver's limits reaches. Six coordinates
@@ -176,7 +176,7 @@ plusargs = [
 top = "spc_tb"
 files = ["tb/spc_tb.sv"]
 plusargs = [
-  "+test=model_clamp +vectors=tests/cases/limits/model_clamp.vec +verilator+rand+reset+2 +verilator+seed+51",
+  "+test=model_clamp +vectors=tests/cases/limits_125mhz/model_clamp.vec +verilator+rand+reset+2 +verilator+seed+51",
 ]
 
 # Release 2.0: sign-off's power over the workload 10% below release 1.2's 14.452 mW. Memories count here and in no

@@ -2,9 +2,13 @@
 """The 125 MHz level must differ from the 115 MHz level only where the grade differs.
 
 signoff/spc_fast.toml equals signoff/spc.toml line for line except the title line, the include, the design file's
-name and clk_period_ns. design_fast.json equals design.json except the clk clock's period_ns and target_ns, the
-bench's data folder and each bench run's +period_ns and +vectors, which name that run's vectors in the data folder.
-The fast level's period must agree in all three places and with the vectors' H header.
+name, clk_period_ns and the runs of the extra benches. An extra run with +vectors=tests/cases/FOLDER/NAME.vec must
+name tests/cases/FOLDER_125mhz/NAME.vec instead, and one without +vectors must gain
++vectors=tests/cases/bench_125mhz/TEST.vec right after its +test. design_fast.json equals design.json except the clk
+clock's period_ns and target_ns, the bench's data folder and each bench run's +period_ns and +vectors, which name
+that run's vectors in the data folder. The fast level's period must agree in all three places and with the H header
+of every vector file that its runs name, and each such file must come from the generator of its 115 MHz counterpart
+run with the grade's period and interval.
 """
 
 import argparse
@@ -23,25 +27,73 @@ TOML_LINES = {"include": re.compile(r'^include = "[^"]+"$'),
               "clk_period_ns": re.compile(r'^clk_period_ns = "[0-9.]+"$')}
 
 
-def check_toml(base_path, fast_path, fast_design, period_ns, limits):
+def graded_run(run, data, suffix):
+    """An extra bench run of the 115 MHz level as the fast level must give it, or None if it has no +test."""
+    vectors = re.search(r"(?:^| )\+vectors=tests/cases/([^/\s]+)/(\S+\.vec)(?= |$)", run)
+    if vectors:
+        graded = "tests/cases/%s%s/%s" % (vectors.group(1), suffix, vectors.group(2))
+        return run[:vectors.start(1) - len("tests/cases/")] + graded + run[vectors.end(2):]
+    test = re.search(r"(?:^| )\+test=(\S+)", run)
+    if not test:
+        return None
+    return "%s +vectors=%s/%s.vec%s" % (run[:test.end()], data, test.group(1), run[test.end():])
+
+
+def check_toml(base_path, fast_path, fast_design, period_ns, interval_ns, limits, data, suffix):
     problems = []
-    base_lines = open(base_path).read().splitlines()
-    fast_lines = open(fast_path).read().splitlines()
-    if len(base_lines) != len(fast_lines):
-        problems.append("%s has %d lines, %s %d" % (fast_path, len(fast_lines), base_path, len(base_lines)))
-    for number, (base, fast) in enumerate(zip(base_lines, fast_lines), 1):
-        if base == fast:
-            continue
-        if number == 1 and base.startswith("# ") and fast.startswith("# "):
-            continue
-        if any(pattern.match(base) and pattern.match(fast) for pattern in TOML_LINES.values()):
-            continue
-        problems.append("%s line %d differs from %s: %r against %r" % (fast_path, number, base_path, fast, base))
     try:
         fast = tomllib.load(open(fast_path, "rb"))
         base = tomllib.load(open(base_path, "rb"))
     except tomllib.TOMLDecodeError as error:
-        return problems + ["cannot read the configuration: %s" % error]
+        return ["cannot read the configuration: %s" % error]
+
+    # Each extra run of the 115 MHz level and its form at this grade, as quoted TOML strings
+    graded = {}
+    for bench in base.get("extra_bench", []):
+        for run in bench.get("plusargs", []):
+            form = graded_run(run, data, suffix)
+            if form is None:
+                problems.append("%s: extra run %r has no +test" % (base_path, run))
+            else:
+                graded[run] = form
+
+    # Compare line for line
+    base_lines = open(base_path).read().splitlines()
+    fast_lines = open(fast_path).read().splitlines()
+    if len(base_lines) != len(fast_lines):
+        problems.append("%s has %d lines, %s %d" % (fast_path, len(fast_lines), base_path, len(base_lines)))
+    for number, (base_line, fast_line) in enumerate(zip(base_lines, fast_lines), 1):
+        if base_line == fast_line:
+            continue
+        if number == 1 and base_line.startswith("# ") and fast_line.startswith("# "):
+            continue
+        if any(pattern.match(base_line) and pattern.match(fast_line) for pattern in TOML_LINES.values()):
+            continue
+        if any(base_line == '  "%s",' % run and fast_line == '  "%s",' % form for run, form in graded.items()):
+            continue
+        problems.append("%s line %d differs from %s: %r against %r"
+                        % (fast_path, number, base_path, fast_line, base_line))
+
+    # Compare the extra benches run by run, and check the vectors that the fast runs name
+    fast_benches = fast.get("extra_bench", [])
+    base_benches = base.get("extra_bench", [])
+    if len(fast_benches) != len(base_benches):
+        problems.append("%s has %d extra benches, %s %d" % (fast_path, len(fast_benches), base_path, len(base_benches)))
+    for index, (fast_bench, base_bench) in enumerate(zip(fast_benches, base_benches)):
+        fast_runs = fast_bench.get("plusargs", [])
+        base_runs = base_bench.get("plusargs", [])
+        if len(fast_runs) != len(base_runs):
+            problems.append("%s extra bench %d has %d runs, %s %d"
+                            % (fast_path, index + 1, len(fast_runs), base_path, len(base_runs)))
+            continue
+        for fast_run, base_run in zip(fast_runs, base_runs):
+            if base_run not in graded:
+                continue
+            if fast_run != graded[base_run]:
+                problems.append("%s extra run %r, expected %r" % (fast_path, fast_run, graded[base_run]))
+                continue
+            problems += check_vectors(fast_run, base_run, period_ns, interval_ns)
+
     if fast.get("include") != limits:
         problems.append("%s includes %r, not %r" % (fast_path, fast.get("include"), limits))
     if fast.get("design") != fast_design:
@@ -49,8 +101,16 @@ def check_toml(base_path, fast_path, fast_design, period_ns, limits):
     value = fast.get("vars", {}).get("clk_period_ns")
     if value is None or abs(float(value) - period_ns) > 1e-9:
         problems.append("%s sets clk_period_ns %r, not %.3f" % (fast_path, value, period_ns))
-    # The parsed files must agree too once the allowed keys are set alike
+    # The parsed files must agree too once the allowed keys and runs are set alike
     fast = dict(fast, include=base.get("include"), design=base.get("design"))
+    if len(fast_benches) == len(base_benches):
+        benches = []
+        for fast_bench, base_bench in zip(fast_benches, base_benches):
+            base_runs = base_bench.get("plusargs", [])
+            if fast_bench.get("plusargs") == [graded.get(run) for run in base_runs]:
+                fast_bench = dict(fast_bench, plusargs=base_runs)
+            benches.append(fast_bench)
+        fast["extra_bench"] = benches
     fast["vars"] = dict(fast.get("vars", {}), clk_period_ns=base.get("vars", {}).get("clk_period_ns"))
     if fast != base:
         problems.append("%s and %s differ in more than the grade's keys" % (fast_path, base_path))
@@ -68,6 +128,40 @@ def vector_header(path):
                 header = line.split()
                 break
     return title, header
+
+
+def vectors_path(run, default_folder="tests/cases/bench"):
+    """The vector file that a run reads: its +vectors, else the testbench's default for its +test."""
+    match = re.search(r"(?:^| )\+vectors=(\S+)", run)
+    if match:
+        return match.group(1)
+    test = re.search(r"(?:^| )\+test=(\S+)", run)
+    return "%s/%s.vec" % (default_folder, test.group(1)) if test else None
+
+
+def check_vectors(run, base_run, period_ns, interval_ns):
+    """The vectors of a fast run exist, carry the grade's H header and come from the generator of the base run's
+    vectors, called with the grade's period and interval."""
+    path = vectors_path(run)
+    base_path = vectors_path(base_run)
+    if not path or not os.path.exists(os.path.join(ROOT, path)):
+        return ["%s does not exist" % path]
+    period_ps = round(period_ns * 1000)
+    problems = []
+    title, header = vector_header(os.path.join(ROOT, path))
+    if not header or int(header[1]) != period_ps:
+        problems.append("%s: header %s is not for a %d ps clock" % (path, header, period_ps))
+    if not base_path or not os.path.exists(os.path.join(ROOT, base_path)):
+        return problems + ["%s, the vectors of %r, does not exist" % (base_path, base_run)]
+    base_title, _ = vector_header(os.path.join(ROOT, base_path))
+    generator = re.match(r"# generated by (tests/gen/\S+\.py),", base_title or "")
+    if not generator:
+        return problems + ["%s: no generated-file line" % base_path]
+    wanted = base_title.replace(generator.group(1), "%s --period-ps %d --interval-ns %d"
+                                % (generator.group(1), period_ps, round(interval_ns)), 1)
+    if title != wanted:
+        problems.append("%s: generated-file line %r, expected %r" % (path, title, wanted))
+    return problems
 
 
 def differences(seen, wanted, where=""):
@@ -131,6 +225,8 @@ def main():
     parser.add_argument("--limits", default="signoff/spc_fast.limits.toml", help="the fast level's include")
     parser.add_argument("--data", default="tests/cases/bench_125mhz", help="the fast level's vector folder")
     parser.add_argument("--period-ns", type=float, default=8.0)
+    parser.add_argument("--interval-ns", type=float, default=9200, help="the fast level's phase frame interval")
+    parser.add_argument("--suffix", default="_125mhz", help="the ending of the fast level's extra vector folders")
     options = parser.parse_args()
     os.chdir(ROOT)
     problems = []
@@ -139,16 +235,16 @@ def main():
             problems.append("%s does not exist" % path)
     if not problems:
         problems += check_toml(options.base_toml, options.fast_toml, options.design_name, options.period_ns,
-                               options.limits)
+                               options.interval_ns, options.limits, options.data, options.suffix)
         problems += check_design(options.base_design, options.fast_design, options.data, options.period_ns)
     for problem in problems:
         print("FAIL: %s" % problem)
     if problems:
         print("levels: %d problems" % len(problems))
         return 1
-    print("levels: %s and %s differ from %s and %s only in the grade's keys (clk %.3f ns, vectors in %s)"
-          % (options.fast_toml, options.fast_design, options.base_toml, options.base_design, options.period_ns,
-             options.data))
+    print("levels: %s and %s differ from %s and %s only in the grade's keys (clk %.3f ns, vectors in %s, "
+          "extra vectors in *%s)" % (options.fast_toml, options.fast_design, options.base_toml, options.base_design,
+                                     options.period_ns, options.data, options.suffix))
     return 0
 
 
