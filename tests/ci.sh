@@ -73,12 +73,14 @@ verdict() {
 }
 
 # Bench, coverage and mutants of the RTL need only the sources, and take longest, so they start first and run
-# beside the layout
+# beside the layout. The 125 MHz grade's bench runs the locked testbench on its own vectors.
 step models make --no-print-directory model
 background function verdict build/ci_function.log signoff run signoff/spc.toml --only lock,design,bench,coverage \
   --out build/signoff/function
 background mutants verdict build/ci_mutants.log signoff run signoff/spc.toml --only mutants --out build/signoff/mutants
 background unit-benches make --no-print-directory unit
+background bench-125mhz verdict build/ci_bench_fast.log signoff run signoff/spc_fast.toml --only lock,design,bench \
+  --out build/signoff/bench_fast
 
 # The project's own checks, each on its good and bad inputs
 step top-layer-check bash tests/top_layer/run.sh
@@ -96,11 +98,13 @@ background equivalence-synth make --no-print-directory equivalence-synth
 # Layout through global placement, with its floorplan checks
 step place make --no-print-directory place
 
-# Constraints on the placed design at both ends of the board edge range
-background early verdict build/ci_early.log signoff run signoff/spc.toml --early build/flow/place.def \
-  --out build/signoff/early
-background early-sharp-edges verdict build/ci_early_sharp.log signoff run signoff/spc.toml \
-  --early build/flow/place.def -D input_edge_ns=0.12 --out build/signoff/early_sharp
+# Constraints on the placed design at both grades and both ends of the board edge range
+for level in spc spc_fast; do
+  background early-$level verdict build/ci_early_$level.log signoff run signoff/$level.toml \
+    --early build/flow/place.def --out build/signoff/early_$level
+  background early-sharp-edges-$level verdict build/ci_early_sharp_$level.log signoff run signoff/$level.toml \
+    --early build/flow/place.def -D input_edge_ns=0.12 --out build/signoff/early_sharp_$level
+done
 
 # Equivalence of the placed netlist, the last of this flow, with scan_en and test_mode held low, and of a copy
 # with one gate changed, which the proof has to catch
