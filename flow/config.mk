@@ -58,8 +58,14 @@ export POST_CTS_TCL           = $(SPC_ROOT)/flow/cts_repair.tcl
 export SPC_SDC                = $(SPC_ROOT)/constraints/func.sdc
 export HOLD_SLACK_MARGIN      = 0.1
 
-# Clock leaf delays behind the tree: the clock plan's flop spread and SRAM lead, less what routing added to the
-# spread of release 2.0's tree, and the cell that delays clock pins
+# Setup repair behind the tree and after global routing keeps a margin for sign-off's slow corner RC, whose
+# capacitance is 1.12 times the estimate's: the routed ECO can only size cells, and it left the worst paths of an
+# earlier build 0.06 ns short at that RC
+export SETUP_SLACK_MARGIN     = 0.25
+
+# Clock leaf delays behind the tree, and the cell that delays clock pins. A delay buffer adds about 0.15 ns, so a
+# tighter aim than 0.30 ns pushes leaves past the latest flop and the rounds climb (an aim of 0.15 ns took 2,301
+# buffers and ended at a spread of 0.31 ns on the estimate).
 export CLOCK_FLOP_SPREAD = 0.30
 export CLOCK_SRAM_LEAD   = 0.15
 export CLOCK_LEAF_BUFFER = sg13g2_buf_4
@@ -77,13 +83,18 @@ export POST_GLOBAL_ROUTE_TCL = $(SPC_ROOT)/flow/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(SPC_ROOT)/flow/decap.tcl
 export DECAP_TARGET_PF      = 1200
 
-# Routed ECO: the slack to keep
+# Routed ECO: the hold slack to keep
 export ECO_HOLD_MARGIN   = 0.05
 
-# Sign-off's extraction puts more capacitance on the nets than the flow's: on the worst path of release 2.0's first
-# builds (a register-file read register into a lane's product) the data arrived 0.31 ns later at the slow corner,
-# and the flow's +0.247 ns was sign-off's -0.056 ns. The setup margin covers that gap.
-export ECO_SETUP_MARGIN  = 0.35
+# The routed ECO times the design on sign-off's corner RC, the nominal extraction with its capacitance scaled by
+# 1.12 at the slow corner and 0.88 at the fast one. The setup margin covers what remains between the two
+# extractions, up to 0.118 ns over sign-off's worst 200 endpoints of release 2.0 (doc/timing_correlation.rst).
+export ECO_SLOW_C_SCALE  = 1.12
+export ECO_FAST_C_SCALE  = 0.88
+export ECO_SETUP_MARGIN  = 0.12
+
+# Power recovery after the setup repair keeps this much setup slack on every path it slows
+export ECO_POWER_MARGIN  = 0.25
 
 # Fill cells alone after routing, because decap cells placed then break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

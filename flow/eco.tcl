@@ -19,7 +19,33 @@ route_edits
 route_edits -detailed -extract_args $extract_args
 report_clk "as routed"
 
-# Repair setup and hold on extracted parasitics at both corners, then place and route what changed
+# Time the routed design on sign-off's corner RC: the same extraction rules, with the capacitance scaled as its
+# slow and fast corners scale it. Timed at nominal capacitance, release 2.0's flow read sign-off's worst 200
+# endpoints up to 0.57 ns better than sign-off did (doc/timing_correlation.rst).
+proc read_corner_parasitics {label} {
+  set nominal $::env(RESULTS_DIR)/5_2_eco_nominal.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $nominal
+  set stream [open $nominal]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $text -> value unit]} { error "ECO: $nominal has no *C_UNIT line" }
+  foreach corner {slow fast} scale [list $::env(ECO_SLOW_C_SCALE) $::env(ECO_FAST_C_SCALE)] {
+    set scaled $::env(RESULTS_DIR)/5_2_eco_$corner.spef
+    set stream [open $scaled w]
+    puts -nonewline $stream [regsub -line {^\*C_UNIT\s+\S+\s+\S+\s*$} $text "*C_UNIT [expr {$value * $scale}] $unit"]
+    close $stream
+    read_spef -corner $corner $scaled
+  }
+  file delete $nominal
+  puts "ECO: $label: parasitics at sign-off's corner RC, capacitance x$::env(ECO_SLOW_C_SCALE) slow and\
+    x$::env(ECO_FAST_C_SCALE) fast"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+read_corner_parasitics "before repair"
+
+# Repair setup and hold at both corners, then place and route what changed
 
 # Leave irq out of setup repair. Its path ends in its pad's delay into the board's load, which no repair shortens,
 # and the repair stopped at it (-0.103 ns here, +0.047 ns in sign-off's timing of the same build) without
@@ -27,6 +53,10 @@ report_clk "as routed"
 set_false_path -setup -to [get_ports irq]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_path_exceptions -setup -to [get_ports irq]
+
+# Give back for power the slack that paths hold beyond the recovery margin, then repair hold
+repair_timing -recover_power 100 -setup_margin $::env(ECO_POWER_MARGIN)
+report_worst_slack -max -digits 3
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Test mode puts clk on the phase-link and SPI flops through the test-mode multiplexers, so the paths that
@@ -54,8 +84,7 @@ set result [route_edits -detailed -extract_args $extract_args]
 puts "ECO: repair routed: $result"
 global_route -end_incremental
 report_clk "repaired"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+read_corner_parasitics "after repair"
 
 # List the worst clk paths after the repair
 set reports $::env(REPORTS_DIR)

@@ -46,7 +46,28 @@ def kind_of(start, end):
     return "other"
 
 
+def read_signoff(path, count):
+    """The worst setup endpoints of sign-off's timing table for one mode and corner."""
+    ends = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[:3] != ["slack", "max", "setup"]:
+                continue
+            if len(fields) != 7:
+                sys.exit("worst paths: %s line %d is not a slack line of 7 fields" % (path, number))
+            slack, end, start = float(fields[4]), fields[5], fields[6]
+            if end not in ends or slack < ends[end][0]:
+                ends[end] = (slack, start, end)
+    if not ends:
+        sys.exit("worst paths: %s holds no setup slack" % path)
+    paths = sorted(ends.values())[:count]
+    return "sign-off timing %s, setup" % path, paths
+
+
 def read(path):
+    if open(path).readline().startswith("sdc\t"):
+        return read_signoff(path, 1000)
     header = None
     paths = []
     with open(path) as handle:
@@ -68,7 +89,7 @@ def read(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Group the worst clk paths of a stage by unit and kind.")
-    parser.add_argument("worst", help="a stage's *_worst.txt")
+    parser.add_argument("worst", help="a stage's *_worst.txt, or sign-off's sta.tsv of one mode and corner")
     parser.add_argument("--rst", help="also write the table as reStructuredText")
     options = parser.parse_args()
     header, paths = read(options.worst)
