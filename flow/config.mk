@@ -63,6 +63,10 @@ export HOLD_SLACK_MARGIN      = 0.1
 # earlier build 0.06 ns short at that RC
 export SETUP_SLACK_MARGIN     = 0.25
 
+# Power recovery behind the tree slows a path only while it keeps this much setup slack on the estimate. Routing
+# and sign-off's corner RC took up to 0.44 ns off a lane's multiply path after the tree.
+export POWER_RECOVERY_MARGIN  = 0.45
+
 # Clock leaf delays behind the tree, and the cell that delays clock pins. A delay buffer adds about 0.15 ns, so a
 # tighter aim than 0.30 ns pushes leaves past the latest flop and the rounds climb (an aim of 0.15 ns took 2,301
 # buffers and ended at a spread of 0.31 ns on the estimate).
@@ -92,9 +96,6 @@ export ECO_HOLD_MARGIN   = 0.05
 export ECO_SLOW_C_SCALE  = 1.12
 export ECO_FAST_C_SCALE  = 0.88
 export ECO_SETUP_MARGIN  = 0.12
-
-# Power recovery after the setup repair keeps this much setup slack on every path it slows
-export ECO_POWER_MARGIN  = 0.25
 
 # Fill cells alone after routing, because decap cells placed then break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -10,8 +10,11 @@ estimate_parasitics -placement
 # and the routed ECO all time the final tree
 source $::env(SPC_ROOT)/flow/clock_leaves.tcl
 
-# Repair setup and hold at both corners with the margins of the settings, then legalise
+# Repair setup and hold at both corners with the margins of the settings, then give back for power the slack
+# that paths hold beyond the recovery margin, and legalise
 repair_timing_helper
+repair_timing -recover_power 100 -setup_margin $::env(POWER_RECOVERY_MARGIN)
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 3

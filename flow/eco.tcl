@@ -53,10 +53,6 @@ read_corner_parasitics "before repair"
 set_false_path -setup -to [get_ports irq]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_path_exceptions -setup -to [get_ports irq]
-
-# Give back for power the slack that paths hold beyond the recovery margin, then repair hold
-repair_timing -recover_power 100 -setup_margin $::env(ECO_POWER_MARGIN)
-report_worst_slack -max -digits 3
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Test mode puts clk on the phase-link and SPI flops through the test-mode multiplexers, so the paths that
