@@ -58,7 +58,23 @@ proc copy_sdc {path values root} {
   set text [string trimright [read $file] "\n"]
   close $file
   set result {}
+  set skip 0
   foreach line [split $text "\n"] {
+    # Drop a default that takes several lines (the clk period, which the layout flow takes from its environment),
+    # which the mode must set
+    if {$skip} {
+      incr skip [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      continue
+    }
+    if {[regexp {^if \{!\[info exists (\w+)\]\} \{$} $line -> name]} {
+      if {![dict exists $values $name]} { error "Constraints: $path gives $name a default of several lines, which the mode must set" }
+      set value [dict get $values $name]
+      if {![string is double -strict $value]} { error "Constraints: $name of $path resolves to '$value'" }
+      dict set resolved $name $value
+      lappend result "# $name = $value"
+      set skip 1
+      continue
+    }
     if {[regexp {^if \{!\[info exists (\w+)\]\} \{ set \w+ (.+) \}$} $line -> name default]} {
       if {![dict exists $values $name]} { dict set values $name [resolve $default $values] }
       set value [dict get $values $name]
