@@ -5,6 +5,7 @@ VIEWS_THREADS ?= 2
 VIEWS_DEF     ?= $(RESULTS)/6_final.def
 VIEWS_GDS     ?= $(CHIP_GDS)
 VIEWS_CONFIG  ?= signoff/spc.toml
+VIEWS_FAST_CONFIG ?= signoff/spc_fast.toml
 VIEWS_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES    = func shift
 VIEWS_PYTHON  ?= $(PYTHON_EXE)
@@ -19,7 +20,7 @@ VIEWS_LAYOUT = $(LAYOUT_TOOL) -threads $(VIEWS_THREADS) -exit
 
 VIEWS_LAYOUT_FILES = spc_chip.lef spc_chip.v spc_chip_pg.v $(foreach corner,$(VIEWS_CORNERS),spc_chip_$(corner).spef)
 VIEWS_FILES = spc_chip.gds $(VIEWS_LAYOUT_FILES) $(foreach corner,$(VIEWS_CORNERS),spc_chip_$(corner).lib) \
-              $(foreach mode,$(VIEWS_MODES),$(mode).sdc) bondpad_70x70.lib bondpad_70x70.v sources.txt
+              $(foreach mode,$(VIEWS_MODES),$(mode).sdc) func_125mhz.sdc bondpad_70x70.lib bondpad_70x70.v sources.txt
 
 .PHONY: views check-views
 
@@ -63,6 +64,12 @@ $(addprefix $(VIEWS)/,$(addsuffix .sdc,$(VIEWS_MODES))) &: $(VIEWS_CONFIG) $(wil
 	mkdir -p $(VIEWS)
 	tclsh flow/views_sdc.tcl $(VIEWS_CONFIG) $(SPC_ROOT) $(VIEWS)
 
+# The 125 MHz grade's functional constraints; shift mode is the same at both grades
+$(VIEWS)/func_125mhz.sdc: $(VIEWS_FAST_CONFIG) $(wildcard constraints/*.sdc) flow/views_sdc.tcl
+	mkdir -p $(VIEWS_RUN)/fast
+	tclsh flow/views_sdc.tcl $(VIEWS_FAST_CONFIG) $(SPC_ROOT) $(VIEWS_RUN)/fast
+	cp $(VIEWS_RUN)/fast/func.sdc $@
+
 # One session for each corner, with that corner's libraries alone
 $(VIEWS)/spc_chip_%.lib: $(VIEWS)/spc_chip_%.spef $(VIEWS)/func.sdc $(VIEWS_INPUTS) flow/views_model.tcl flow/views_kit.tcl
 	VIEWS_CORNER=$* $(VIEWS_ENV) $(VIEWS_LAYOUT) flow/views_model.tcl > $(VIEWS_RUN)/model_$*.log 2>&1 \
@@ -90,15 +97,16 @@ check-views:
 	done; \
 	step ports $(VIEWS_PYTHON) scripts/check_views.py ports --views $(VIEWS) --check-dir $(VIEWS_CHECK) \
 	  $(VIEWS_CORNERS); \
-	for mode in $(VIEWS_MODES); do \
-	  vars=$$($(VIEWS_PYTHON) scripts/check_views.py mode --config $(VIEWS_CONFIG) --mode $$mode --what vars) \
-	    && files=$$($(VIEWS_PYTHON) scripts/check_views.py mode --config $(VIEWS_CONFIG) --mode $$mode --what files) \
-	    || { failed="$$failed mode_$$mode"; continue; }; \
+	for entry in $(foreach mode,$(VIEWS_MODES),$(mode):$(VIEWS_CONFIG):$(mode)) func:$(VIEWS_FAST_CONFIG):func_125mhz; do \
+	  mode=$${entry%%:*}; rest=$${entry#*:}; config=$${rest%%:*}; view=$${rest#*:}; \
+	  vars=$$($(VIEWS_PYTHON) scripts/check_views.py mode --config $$config --mode $$mode --what vars) \
+	    && files=$$($(VIEWS_PYTHON) scripts/check_views.py mode --config $$config --mode $$mode --what files) \
+	    || { failed="$$failed mode_$$view"; continue; }; \
 	  for source in views committed; do \
-	    step sdc_$${mode}_$$source env VIEWS_CHECK=sdc VIEWS_MODE=$$mode VIEWS_SDC_SOURCE=$$source \
+	    step sdc_$${view}_$$source env VIEWS_CHECK=sdc VIEWS_MODE=$$view VIEWS_SDC_SOURCE=$$source \
 	      VIEWS_SDC_VARS="$$vars" VIEWS_SDC_FILES="$$files" $(VIEWS_CHECK_ENV) $(VIEWS_LAYOUT) flow/views_check.tcl; \
 	  done; \
 	done; \
-	step sdc $(VIEWS_PYTHON) scripts/check_views.py sdc --check-dir $(VIEWS_CHECK) $(VIEWS_MODES); \
+	step sdc $(VIEWS_PYTHON) scripts/check_views.py sdc --check-dir $(VIEWS_CHECK) $(VIEWS_MODES) func_125mhz; \
 	step gds $(VIEWS_PYTHON) scripts/check_views.py gds --views $(VIEWS) --check-dir $(VIEWS_CHECK); \
 	if [ -n "$$failed" ]; then echo "views check: FAILED:$$failed"; exit 1; fi; echo "views check: all passed"
