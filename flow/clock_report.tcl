@@ -119,6 +119,18 @@ foreach item $sram_arrivals {
   set lead_max [expr {max($lead_max, $lead)}]
 }
 
+# Find the position link's launch registers, on the leaf po_launch_leaf_out, and the clock delay cells that the
+# clock-tree stage put in (the routed ECO adds none)
+set launch_arrivals {}
+foreach item $flop_arrivals {
+  if {[string match po_launch_* [get_full_name [get_nets -of_objects [get_pins [lindex $item 1]]]]]} {
+    lappend launch_arrivals [lindex $item 0]
+  }
+}
+if {[llength $launch_arrivals] != 10} { error "Clock: [llength $launch_arrivals] flops on the launch leaf, not 10" }
+set launch_lead [expr {$flop_max - [tcl::mathfunc::min {*}$launch_arrivals]}]
+set delay_cells [llength [get_cells -quiet {po_launch_delay* clock_leaf_delay* *_clock_delay*}]]
+
 # Judge the specification's limits and the plan's split apart
 proc verdict {ok} { return [expr {$ok ? "pass" : "FAIL"}] }
 proc plan_verdict {ok} { return [expr {$ok ? "met" : "missed"}] }
@@ -137,9 +149,10 @@ puts $file "parasitics $parasitics"
 puts $file "flops [llength $flop_arrivals]"
 foreach {key value} [list flop_min_ns $flop_min flop_max_ns $flop_max flop_mean_ns $flop_mean \
                          flop_spread_ns $flop_spread insertion_ns $insertion skew_ns $skew \
-                         sram_lead_min_ns $lead_min sram_lead_max_ns $lead_max] {
+                         sram_lead_min_ns $lead_min sram_lead_max_ns $lead_max launch_lead_ns $launch_lead] {
   puts $file [format "%s %.6f" $key $value]
 }
+puts $file "delay_cells $delay_cells"
 foreach item $sram_arrivals {
   puts $file [format "sram %s %.6f lead %.6f" [lindex $item 1] [lindex $item 0] [expr {$flop_mean - [lindex $item 0]}]]
 }
@@ -165,6 +178,8 @@ puts [format "Clock: skew %.3f ns over flops and SRAMs (limit %.2f) %s" $skew $s
 puts [format "Clock: SRAM lead %.3f to %.3f ns (plan 0 to %.2f) %s" $lead_min $lead_max $sram_lead_limit \
   [dict get $results sram_lead]]
 puts [format "Clock: flop spread %.3f ns (plan %.2f) %s" $flop_spread $flop_spread_limit [dict get $results flop_spread]]
+puts [format "Clock: the position link's launch registers lead the latest flop by %.3f ns" $launch_lead]
+puts "Clock: $delay_cells clock delay cells"
 puts "Clock: wrote $figures_file"
 
 # The specification's limits decide the exit status
