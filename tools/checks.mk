@@ -99,7 +99,7 @@ check-clock: $(CHECK_ODB) flow/clock_report.tcl flow/stage_parasitics.tcl
 	  $(CHECK_ENV) CLOCK_CORNER=$$corner CLOCK_ODB=$(CHECK_ODB) CLOCK_SPEF=$(CHECK_SPEF) \
 	    CLOCK_FIGURES=$(CHECKS_DIR)/clock_$$corner.txt \
 	    $(CHECK_LAYOUT) flow/clock_report.tcl > $(CHECKS_DIR)/clock_$$corner.log 2>&1 || status=1; \
-	  grep -E "^Clock: (insertion|skew|SRAM lead|flop spread|FAILED|passed)|Error" $(CHECKS_DIR)/clock_$$corner.log; \
+	  grep -E "^Clock: (insertion|skew|SRAM lead|flop spread|the position|[0-9]+ clock delay|FAILED|passed)|Error" $(CHECKS_DIR)/clock_$$corner.log; \
 	done; exit $$status
 
 # Workload activity of the stage's netlist, then power of each window. The bench's verdict on the run goes to
