@@ -58,14 +58,14 @@ export POST_CTS_TCL           = $(SPC_ROOT)/flow/cts_repair.tcl
 export SPC_SDC                = $(SPC_ROOT)/constraints/func.sdc
 export HOLD_SLACK_MARGIN      = 0.1
 
-# Setup repair behind the tree and after global routing keeps a margin for sign-off's slow corner RC, whose
-# capacitance is 1.12 times the estimate's: the routed ECO can only size cells, and it left the worst paths of an
-# earlier build 0.06 ns short at that RC
-export SETUP_SLACK_MARGIN     = 0.25
+# Setup repair behind the tree and after global routing keeps a margin for what routing and sign-off's slow
+# corner RC take off a path: the routed ECO can only size cells, and the register-file read from the sequencer's
+# step lost 0.36 ns from the tree's estimate to sign-off's timing at 0.12 ns board edges
+export SETUP_SLACK_MARGIN     = 0.45
 
 # Power recovery behind the tree slows a path only while it keeps this much setup slack on the estimate. Routing
 # and sign-off's corner RC took up to 0.44 ns off a lane's multiply path after the tree.
-export POWER_RECOVERY_MARGIN  = 0.45
+export POWER_RECOVERY_MARGIN  = 0.55
 
 # Clock leaf delays behind the tree, and the cell that delays clock pins. A delay buffer adds about 0.15 ns, so a
 # tighter aim than 0.30 ns pushes leaves past the latest flop and the rounds climb (an aim of 0.15 ns took 2,301
