@@ -76,7 +76,9 @@ File                             Use                                            
 ``spc_chip_<corner>.spef``       Parasitics of the routed nets                          each corner
 ``spc_chip_<corner>.lib``        Timing model of the chip as one cell                   each corner, functional
                                                                                         mode
-``func.sdc``, ``shift.sdc``      Constraints of both modes as sign-off reads them       variables resolved
+``func.sdc``, ``shift.sdc``      Constraints of both modes as sign-off reads them at    variables resolved
+                                 115 MHz
+``func_125mhz.sdc``              Functional constraints at 125 MHz                      variables resolved
 ``bondpad_70x70.lib``, ``.v``    Timing and simulation views of the bond pad, which     none
                                  both netlists contain
 ``sources.txt``                  The DEF and GDS that the views were made from, with    none
@@ -117,8 +119,10 @@ instead of the DEF, the typical model had a clk latency 62 ps shorter and a clk 
 Constraints
 ~~~~~~~~~~~
 
-``func.sdc`` and ``shift.sdc`` are the files that ``signoff/spc.toml`` lists for each mode. The variables that
-the mode sets (``input_edge_ns`` and ``board_load_pf``, and the output loads taken from ``board_load_pf``) are
+``func.sdc`` and ``shift.sdc`` are the files that ``signoff/spc.toml`` lists for each mode, at the 115 MHz grade.
+``func_125mhz.sdc`` is the functional mode as ``signoff/spc_fast.toml`` sets it, at the 125 MHz grade; shift mode
+is the same at both grades. The variables that the mode sets (``input_edge_ns``, ``board_load_pf`` and
+``clk_period_ns``, and the output loads taken from ``board_load_pf``) are
 written in as numbers, and the expressions that use them are evaluated, so that the files need no variables
 from you. A comment at the top of each file gives the values. ``flow/views_sdc.tcl`` writes the copies and inlines
 any file that a constraints file sources. Sign-off also runs each mode with ``input_edge_ns`` at 0.12 ns. For

@@ -15,7 +15,7 @@ sg13g2_IOPadOut16mA and the ten position-link outputs are sg13g2_IOPadOut30mA.
 =============  =====  =====  ==========================================================
 Port           Dir    Side   Function
 =============  =====  =====  ==========================================================
-clk            in     south  Core clock, 115 MHz (8.696 ns)
+clk            in     south  Core clock, 115 or 125 MHz by speed grade
 rst_n          in     south  Chip reset, asynchronous, active low
 sync           in     south  Servo synchronisation, asynchronous, rising edge captured
 spi_sclk       in     south  SPI clock, mode 0, 25 MHz at most

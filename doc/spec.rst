@@ -9,6 +9,7 @@ position words leave on a second source-synchronous link. An SPI port loads the 
 constants and reads status.
 
 The chip is built in IHP SG13G2 as one flat level: a ring of 56 pads around one core clocked at 115 MHz (8.696 ns).
+A second speed grade runs the same layout at 125 MHz (8.000 ns), with frames every 1,150 cycles (9.2 us).
 The core holds nine SRAMs and about 31,000 standard cells at three MAC lanes. One clock tree reaches every flop and
 all nine SRAM clock pins, with clock gates at the roots of the solver and map branches.
 
@@ -119,6 +120,8 @@ ph_clk     port ph_clk             20 ns        clk          Both edges, asynchr
 spi_clk    port spi_sclk           40 ns        clk          Asynchronous to clk
 po_clk     output port po_clk      26.088 ns    none         clk divided by 3, high one period, low two
 =========  ======================  ===========  ===========  =================================================
+
+At the 125 MHz grade clk has a period of 8.000 ns in functional mode and po_clk one of 24.000 ns.
 
 Mode func has test_mode = 0 and scan_en = 0. Mode shift has test_mode = 1 and scan_en = 1 with clk at 25 MHz. In
 test mode the clock muxes (clk_mux) replace ph_clk and spi_clk by clk, so every flop shifts on clk. The position
