@@ -226,6 +226,26 @@ The lower bound of 600 cycles for a sample is not in the specification, which gi
 solution. The spi run needs it to place a second command while the calibration memory is still busy. The workload
 run measures a latency of 757 cycles, so a solution takes about 730 cycles from the frame's commit, which leaves a
 margin of about 130 cycles. If the solver gets faster than 600 cycles, the collision reads of the spi run fail.
+At the 125 MHz grade the three SPI transactions after the collision frame's landing take the same time and so
+reach more cycles into the solve, and the 600-cycle bound leaves the busy bits of the STATUS read open. For that
+frame alone the generator takes 650 cycles as the lower bound (``COLLISION_MIN`` in gen_bench.py), which changes no
+read at 8.696 ns; a solver faster than 650 cycles fails the spi run at both grades.
+
+Vectors for the 125 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generators take ``--period-ps`` and ``--interval-ns``. Their default output is the locked 115 MHz set, byte for
+byte. ``tests/cases/bench_125mhz``, ``power_125mhz`` and ``limits_125mhz`` hold the same runs and seeds written at
+8,000 ps with frames every 9.2 us, and their generated-file line names the options::
+
+    python3 tests/gen/gen_bench.py --period-ps 8000 --interval-ns 9200 --output tests/cases/bench_125mhz
+    python3 tests/gen/gen_power.py --period-ps 8000 --interval-ns 9200 --output tests/cases/power_125mhz
+    python3 tests/gen/gen_limits.py --period-ps 8000 --interval-ns 9200 --output tests/cases/limits_125mhz
+
+Spacings between frames follow the interval, spans in cycles follow the clock, and offsets that place an SPI
+transaction, sync or reset near a frame stay in time, since the SPI and phase-link timing is the board's. The
+scenario run rx_wake scales its uneven gaps with the interval. ``design_fast.json`` names these vectors, and
+``DESIGN=design_fast.json tests/run_bench.sh`` runs the bench on them.
 
 A frame accepted while a sample loads its lengths replaces that sample, counts as an overrun and restarts the load,
 so the newer frame's sample starts at its own commit.
