@@ -13,4 +13,6 @@ DARNING-SPC
    verification
    integration
    pads
+   pads_125mhz
+   timing_correlation
    datasheet
