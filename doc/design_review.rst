@@ -414,3 +414,57 @@ order with the new gates, and mutants of the new enable logic. Release 2.0's run
 ``runs/12-release-2.0.rst`` and, for the build without gates on the lanes' accumulators, in
 ``runs/13-release-2.0-rebuild.rst``: the clock check's skew, sign-off's hold in both modes, the scan shift check through the
 three chains, and sign-off's mutants check with the scenario runs counted.
+
+Release 3.0: a 125 MHz grade of the same chip
+---------------------------------------------
+
+Release 3.0 adds a 125 MHz grade (clk period 8.000 ns) on release 2.0's function, pins, memories, outline and
+cycle figures. One layout serves both grades: the flow closes it at 8.000 ns, and sign-off judges it at 115 MHz
+(``signoff/spc.toml``) and at 125 MHz (``signoff/spc_fast.toml``). Its plan has five rows, S1 to S5, each fixed in
+the plan. The last column names what covers each row in release 3.0 as built (``runs/14-release-3.0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The 125 MHz level would pass on 115 MHz evidence: bench runs without a period or vectors of their own run at
+       8.696 ns on the 115 MHz vectors, power comes from 115 MHz activity, and a configuration holding only the
+       limits drops every other table.
+     - blocking
+     - ``spc_fast.toml`` holds every table of ``spc.toml`` with its own limits and design file, whose runs carry
+       ``+period_ns=8.000`` and vectors generated at 8.000 ns with frames every 9.200 us; the extra benches use
+       125 MHz vectors too; the activity and power checks take vectors and period from the grade and name them.
+     - the levels check (``tests/levels/run.sh``); sign-off's bench log of spc_fast (clk period 8.000 ns, vectors
+       with an 8,000 ps header); the power checks' lines at each grade
+   * - S2
+     - Balancing the position link's launch leaf in the tree builder had already failed, and the routed ECO's leaf
+       delay leaves the skew resting on a late step and takes time from the framing paths.
+     - serious
+     - The leaf delays move from the routed ECO into the clock-tree stage, right after the tree is built
+       (``flow/clock_leaves.tcl``); the routed ECO adds no clock cell.
+     - the clock check on the final layout (skew, flop spread, the launch registers' lead, the count of delay
+       cells equal to the clock-tree stage's); the flop spread misses the plan's 0.35 ns (listed)
+   * - S3
+     - A register decoding the next term a cycle early by issue order holds a wrong address after a stall.
+     - serious
+     - Such a register loads only when the sequencer advances and follows the stall, reset and soft-reset rules.
+     - not needed: every path closed at 8.000 ns by sizing, buffering and repair margins, so the RTL is release
+       2.0's and the solver's cycle table is unchanged
+   * - S4
+     - One crossing bound of 8.0 ns also bounded irq, rst_n and sync, which would move with the clk period.
+     - minor
+     - Bounds that end in clk follow its period, those ending in ph_clk or spi_clk follow half their period, a
+       Gray pointer also keeps within one period of its launching clk, and the board-facing bounds and the
+       lockup latches' stay fixed at 8 ns.
+     - sign-off's crossings and timing at both grades; the pad lists' irq bound at both grades
+   * - S5
+     - Sign-off's power figure scaled to 125 MHz leaves about 0.5 mW for the cells that closure adds.
+     - minor (budget)
+     - Power recovery behind the tree on paths with slack, and the breakdown at both grades.
+     - sign-off's power goal at both grades; ``make check-power-breakdown GRADE=125``
