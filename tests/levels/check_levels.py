@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""The 125 MHz level must differ from the 115 MHz level only where the grade differs.
-
-signoff/spc_fast.toml equals signoff/spc.toml line for line except the title line, the include, the design file's
-name, clk_period_ns and the runs of the extra benches. An extra run with +vectors=tests/cases/FOLDER/NAME.vec must
-name tests/cases/FOLDER_125mhz/NAME.vec instead, and one without +vectors must gain
-+vectors=tests/cases/bench_125mhz/TEST.vec right after its +test. design_fast.json equals design.json except the clk
-clock's period_ns and target_ns, the bench's data folder and each bench run's +period_ns and +vectors, which name
-that run's vectors in the data folder. The fast level's period must agree in all three places and with the H header
-of every vector file that its runs name, and each such file must come from the generator of its 115 MHz counterpart
-run with the grade's period and interval.
-"""
+"""The 125 MHz level against the 115 MHz level"""
 
 import argparse
 import json

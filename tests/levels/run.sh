@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# The 125 MHz level against the 115 MHz level: tests/levels/check_levels.py on the real files must pass, and on
-# copies with one change each outside what the grade allows it must fail.
+# Levels check on the real files and on bad copies
 
 set -u
 cd "$(dirname "$0")/../.."
