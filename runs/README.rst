@@ -37,4 +37,13 @@ release 2.0, 41ea864  sign-off, FAIL         -4.584  n/a     -0.019  0         0
 release 2.0, f762493  sign-off, FAIL         0.000   0.000   +0.063  0         0       1,199,665   ``12-release-2.0.rst``
 release 2.0, 6fd7073  sign-off, OPEN         0.000   0.000   +0.063  0         0       1,199,665   ``12-release-2.0.rst``
 release 2.0, 0a6e084  sign-off, OPEN         0.000   0.000   +0.066  0         0       1,203,873   ``13-release-2.0-rebuild.rst``
+3.0 RTL at 8.000 ns   placement              -0.034  n/a     n/a     n/a       n/a     n/a         ``14-release-3.0.rst``
+3.0 build 1, 125 MHz  sign-off timing, FAIL  -0.063  -0.200  +0.078  n/a       n/a     n/a         ``14-release-3.0.rst``
+3.0 build 2, 125 MHz  sign-off timing, FAIL  -0.019  -0.019  n/a     n/a       n/a     n/a         ``14-release-3.0.rst``
+3.0 build 3, 125 MHz  sign-off timing, PASS  0.000   0.000   +0.090  n/a       n/a     n/a         ``14-release-3.0.rst``
+3.0 build 4, 125 MHz  sign-off timing, FAIL  -0.019  -0.019  +0.092  n/a       n/a     n/a         ``14-release-3.0.rst``
+release 3.0, 62d60b1  sign-off spc, OPEN     0.000   0.000   +0.047  0         0       1,220,209   ``14-release-3.0.rst``
+release 3.0, 62d60b1  sign-off spc_fast,     0.000   0.000   +0.047  0         n/a     1,220,209   ``14-release-3.0.rst``
+                      ended for memory,
+                      rest run in parts
 ====================  =====================  ======  ======  ======  ========  ======  ==========  ==========================

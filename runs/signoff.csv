@@ -7,20 +7,20 @@ spc,bench_latency_cycles,757
 spc,bench_solution_capacity_cycles,874
 spc,bench_solution_interval_cycles,1150
 spc,bench_solution_interval_max_cycles,1152
-spc,cell_area_um2,1.20387e+06
+spc,cell_area_um2,1.22021e+06
 spc,core_area_um2,3.17809e+06
 spc,die_area_um2,6.27502e+06
-spc,excepted_endpoints,4883
+spc,excepted_endpoints,4881
 spc,exceptions,36
-spc,hold_slack_ns,0.066158
-spc,max_delays_ns,26
+spc,hold_slack_ns,0.046789
+spc,max_delays_ns,83.392
 spc,multicycles,-1
 spc,period_ns,8.696
-spc,power_mw,11.4747
+spc,power_mw,11.8121
 spc,setup_slack_ns,0
-spc,synth_cells,46788
-spc,timed_endpoints,40734
-spc,wire_length_um,5.31411e+06
+spc,synth_cells,48035
+spc,timed_endpoints,40717
+spc,wire_length_um,5.42809e+06
 spc_eco1,bench_full_end_ns,749497
 spc_eco1,bench_full_start_ns,625173
 spc_eco1,bench_idle_end_ns,771497
