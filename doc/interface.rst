@@ -246,7 +246,8 @@ keep their contents through every reset.
 
 After rst_n the solver is disabled. Load the profiles and the calibration memory, then set CTRL.SOLVE_EN. The first
 frame accepted after that starts a map lookup from the solution registers (zero-order prediction) and then the first
-solution, which has status bit 9 set. Clearing SOLVE_EN lets a running solution finish and send its frame.
+solution, which has status bit 9 set. Clearing SOLVE_EN lets a running solution finish and send its frame, and drops a
+held frame.
 
 A receiver reset sets the lengths back to zero at the next accepted frame, while the solution registers keep their
 values. Reset the solver together with the receiver, so that the position restarts from zero.

@@ -234,8 +234,8 @@ lengths keep the last valid pose. sol_pose_flat is valid only in the cycle of so
 After a reset, or while solve_en is low, the solver takes no frame. The first frame after solve_en rises runs the
 prediction, the model step and a lookup from the solution registers with zero-order prediction. The second solution
 is also predicted to zero order, because the previous registers predate the enable. The first solution has status
-bit 9 set. Clearing solve_en lets a running solution finish and send its frame, and the post-solution steps are then
-left out.
+bit 9 set. Clearing SOLVE_EN lets a running solution finish and send its frame, and drops a held frame. If solve_en
+is still low when that solution ends, the post-solution steps are left out.
 
 The host reaches the calibration memory through mem_req only while the sequencer is idle. mem_ack comes 2 cycles
 after the idle sequencer sees a write request and 4 cycles after it sees a read, with the word on mem_rdata. The
@@ -290,8 +290,9 @@ No running sums                        e_i = 16 L_i - M_i(S) at 48 bits, with M 
                                        registers after every solution
 Invalid solution not committed         with a flagged pivot the solution is sent, then taken off the     invalid, singular
                                        registers again
-Nothing before solve_en, first         frames ignored while disabled, zero-order prediction, status      basic, reset, clamp
-solution flagged, spot clamped         bit 9, spots clamped to points 0 to 510
+Nothing before solve_en, first         frames ignored while disabled, a held frame dropped when it       basic, reset, clamp,
+solution flagged, spot clamped         clears, zero-order prediction, status bit 9, spots clamped to      toggle
+                                       points 0 to 510
 Lengths and solution outside lanes     40-bit lengths and 48-bit registers in the sequencer, products    travel
                                        shifted by 0 to 24 bits
 =====================================  ================================================================  =====================

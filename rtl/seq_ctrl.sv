@@ -975,9 +975,11 @@ module seq_ctrl #(
       if (!solve_en)
         started <= 1'b0;
 
-      // Hold one frame; a newer one replaces it
+      // Hold one frame; a newer one replaces it, and clearing solve_en drops it
       if (rx_frame_ok && solve_en)
         pending <= 1'b1;
+      else if (!solve_en)
+        pending <= 1'b0;
 
       // Reciprocal in flight and its pivot flag
       if (lane_valid[0] && gen_last[0] && gen_pivot) begin
@@ -1060,8 +1062,6 @@ module seq_ctrl #(
 
       case (step)
         S_IDLE: begin
-          if (!solve_en)
-            pending <= 1'b0;
           if (host_start) begin
             go       = S_HOST;
             go_valid = 1'b1;

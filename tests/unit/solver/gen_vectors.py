@@ -22,6 +22,10 @@ MASK40 = (1 << 40) - 1
 #   W cycles       wait                                  I              wait until the solver and map are idle
 #   X              solver reset pulse                    Q text         progress mark
 #   L              measure the latency of the next frame
+#   T              mark: the last accepted frame's cycle is the reference of A and N
+#   A cycles       wait until that many cycles after the mark
+#   N cycles count quiet window: wait until the expected solutions and lookups have come, then until that many
+#                  cycles after the mark no solution and no lookup start, and exactly count solutions since the mark
 class Script:
     def __init__(self, name, geometry, profiles):
         self.name = name
@@ -81,6 +85,15 @@ class Script:
             self.emit("I")
         elif then:
             self.emit("W", "%x" % then)
+
+    def mark(self):
+        self.emit("T")
+
+    def at(self, cycles):
+        self.emit("A", "%x" % cycles)
+
+    def quiet(self, cycles, count):
+        self.emit("N", "%x" % cycles, "%x" % count)
 
     def save(self, folder):
         path = os.path.join(folder, self.name + ".txt")
@@ -240,6 +253,42 @@ def resets():
     return script
 
 
+def toggle():
+    """SOLVE_EN cleared and set again during a solution that holds a frame (clk cycles from frame N's acceptance):
+    0 frame N starts, 60 frame A is held, 225 SOLVE_EN falls, 285 frame B is accepted with SOLVE_EN low, 460 SOLVE_EN
+    rises, then no frame until 3060. Clearing SOLVE_EN drops A, and B is never taken, so only N's solution comes,
+    followed by its post-solution lookup (SOLVE_EN is high again when it ends). Nothing more starts until frame C
+    after the enable, which gives a lookup from the solution registers and then the first solution (bit 9)."""
+    script = Script("toggle", sm.example_geometry(15), sm.example_profiles(15))
+    script.load_cal(check=())
+    script.enable(True)
+    for n in range(4):
+        script.frame(script.lengths(moving(n * 1e-5)))
+    script.emit("Q", "frame N, held A, SOLVE_EN low, B while low, SOLVE_EN high")
+    solutions = script.solutions
+    script.frame(script.lengths(moving(4e-5)), then=None)
+    assert script.solutions == solutions + 1
+    status = int(script.lines[-1].split()[-1], 16)
+    assert status & 0x300 == 0x100, "frame N must give a valid solution that is not a first one"
+    script.mark()
+    script.at(60)
+    script.frame(script.lengths(moving(5e-5)), solved=False, then=None)
+    script.at(225)
+    script.enable(False)
+    script.at(285)
+    script.frame(script.lengths(moving(6e-5)), then=None)
+    script.at(460)
+    script.enable(True)
+    script.quiet(460 + 2600, 1)
+    script.emit("Q", "frame C after the enable")
+    script.frame(script.lengths(moving(7e-5)))
+    status = int(script.lines[-2].split()[-1], 16)
+    assert status & 0x300 == 0x300, "frame C must give a valid first solution"
+    for n in range(8, 10):
+        script.frame(script.lengths(moving(n * 1e-5)))
+    return script
+
+
 def host():
     script = Script("host", sm.example_geometry(14), sm.example_profiles(14))
     script.load_cal(check=())
@@ -257,7 +306,7 @@ def host():
 
 
 SCRIPTS = {"basic": basic, "index": index_still, "travel": travel, "invalid": invalid, "singular": singular,
-           "clamp": clamp, "overrun": overrun, "reset": resets, "host": host,
+           "clamp": clamp, "overrun": overrun, "reset": resets, "host": host, "toggle": toggle,
            "random1": lambda: random_motion(1), "random2": lambda: random_motion(2),
            "random3": lambda: random_motion(3)}
 

@@ -9,7 +9,7 @@ RTL="rtl/seq_ctrl.sv rtl/work_rf.sv rtl/solver_mux4.sv rtl/mac_lane.sv rtl/recip
 CELLS="tb/cells/sg13g2_slgcp_1.v tests/unit/solver/sg13g2_mux4_1.v"
 SRAM_MODELS="$SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 VERILATOR="verilator --binary --timing -j 3 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN"
-SCRIPTS="basic random1 random2 random3 index travel invalid singular clamp overrun reset host"
+SCRIPTS="basic random1 random2 random3 index travel invalid singular clamp overrun reset host toggle"
 passed=0
 failed=0
 
@@ -29,7 +29,7 @@ bench() {
   shift
   if timeout 600 "$@" > "$OUT/logs/$name.log" 2>&1 && grep -q "^PASS" "$OUT/logs/$name.log" &&
      ! grep -q -E "^(FAIL|ERROR)" "$OUT/logs/$name.log"; then
-    grep -E "latency|busy|held|pivots" "$OUT/logs/$name.log"
+    grep -E "latency|busy|held|pivots|quiet" "$OUT/logs/$name.log"
     record pass "$name"
   else
     grep -E "^(FAIL|ERROR)" "$OUT/logs/$name.log" | head -5

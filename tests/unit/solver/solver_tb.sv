@@ -248,6 +248,11 @@ module solver_tb;
   int map_count = 0;
   int map_word = 0;
   int held = 0;
+  int frame_cycle = 0;
+  int frame_lookups = 0;
+  int mark_cycle = 0;
+  int mark_solutions = 0;
+  int quiet = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -273,6 +278,9 @@ module solver_tb;
         if (sol_status !== {22'd0, want.status})
           fail($sformatf("solution %0d status %08x, model %03x", solutions_seen, sol_status, want.status));
       end
+      // A first solution comes after a lookup from the solution registers, started after its frame
+      if (sol_status[9] && lookups_seen == frame_lookups)
+        fail($sformatf("first solution %0d with no lookup started since its frame", solutions_seen));
       if (measure_start >= 0 && sol_status[9]) begin
         first_latency = cycle - measure_start > first_latency ? cycle - measure_start : first_latency;
         measure_start = -1;
@@ -331,6 +339,18 @@ module solver_tb;
   assign map_load_we   = map_load_req && map_load_grant;
   assign map_load_addr = 7'd17 + 7'(map_word);
   assign map_load_data = map_word < 8 ? answer.heights[map_word[2:0]] : answer.tangents[map_word[2:0]];
+
+  // Quiet window: no solution and no lookup start
+  always @(posedge clk) begin
+    if (quiet != 0) begin
+      if (sol_valid)
+        fail($sformatf("solution in a quiet window, %0d cycles after the mark, status %08x, words %08x %08x %08x",
+                       cycle - mark_cycle, sol_status, sol_pose_flat[31:0], sol_pose_flat[63:32],
+                       sol_pose_flat[95:64]));
+      if (map_start && !map_busy)
+        fail($sformatf("lookup start in a quiet window, %0d cycles after the mark", cycle - mark_cycle));
+    end
+  end
 
   // Clock-gating checks: every pulse toward the always-on side lasts one cycle
   logic sol_valid_q;
@@ -433,6 +453,46 @@ module solver_tb;
         end
         "I": wait_idle();
         "L": measure_armed = 1;
+        "T": begin
+          mark_cycle = frame_cycle;
+          mark_solutions = solutions_seen;
+        end
+        "A": begin
+          int unsigned cycles;
+          void'($sscanf(line.substr(2, line.len() - 1), "%h", cycles));
+          if (cycle > mark_cycle + int'(cycles))
+            fail($sformatf("already %0d cycles after the mark, later than %0d", cycle - mark_cycle, cycles));
+          while (cycle < mark_cycle + int'(cycles))
+            @(posedge clk);
+        end
+        "N": begin
+          int unsigned cycles;
+          int unsigned count;
+          int waited;
+          int from;
+          if ($sscanf(line.substr(2, line.len() - 1), "%h %h", cycles, count) != 2)
+            fail({"unreadable line: ", line});
+          waited = 0;
+          while ((solutions.size() != 0 || lookups.size() != 0) && waited < 20000) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (solutions.size() != 0 || lookups.size() != 0)
+            fail($sformatf("%0d solutions and %0d lookups still expected before the quiet window",
+                           solutions.size(), lookups.size()));
+          from = cycle - mark_cycle;
+          if (from >= int'(cycles))
+            fail($sformatf("quiet window to %0d cycles after the mark begins only at %0d", cycles, from));
+          quiet = 1;
+          while (cycle < mark_cycle + int'(cycles))
+            @(posedge clk);
+          quiet = 0;
+          if (solutions_seen - mark_solutions != int'(count))
+            fail($sformatf("%0d solutions from the mark to the end of the quiet window, expected %0d",
+                           solutions_seen - mark_solutions, count));
+          $display("  quiet from %0d to %0d cycles after the mark, %0d solutions since the mark", from, cycles,
+                   solutions_seen - mark_solutions);
+        end
         "F": begin
           logic [39:0] lengths [9];
           if ($sscanf(line.substr(2, line.len() - 1), "%h %h %h %h %h %h %h %h %h", lengths[0], lengths[1],
@@ -442,8 +502,11 @@ module solver_tb;
           for (int a = 0; a < 9; a++)
             rx_len_flat[40 * a +: 40] = lengths[a];
           rx_frame_ok = 1'b1;
+          frame_cycle = cycle;
           if (solver_busy || map_busy)
             held++;
+          else
+            frame_lookups = lookups_seen;
           if (measure_armed != 0) begin
             measure_start = cycle;
             busy_start = cycle;
