@@ -38,14 +38,20 @@ CHECK_LAYOUT    = $(LAYOUT_TOOL) -threads $(CHECK_THREADS) -exit
 BOARD_CASES    ?= po_clk1_data10 po_clk10_data1 po_clk1_data7 po_clk7_data1 ph_edge3p0
 BOARD_CORNERS   = slow typ fast
 BOARD_RESET    ?= 2
-CHECK_TARGETS  ?= check-reset4 check-clock check-power check-power-breakdown check-board check-scan check-top-layer check-targets
+CHECK_TARGETS  ?= check-reset4 check-clock check-power check-power-breakdown check-board check-board-settings check-scan \
+                  check-top-layer check-decap check-targets
+DECAP_CELLS     = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
+DECAP_TARGET_PF = $(shell sed -n 's/^export DECAP_TARGET_PF *= *//p' flow/config.mk)
 
 .PHONY: checks $(CHECK_TARGETS) check-stage check-power-breakdown
 
-# Run every check and list the ones that failed
+# Run every check, write each one's verdict to verdicts.txt and list the ones that failed
 checks:
-	@failed=""; for check in $(CHECK_TARGETS); do \
-	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/verdicts.txt; failed=""; for check in $(CHECK_TARGETS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then verdict=pass; \
+	  else verdict=FAIL; failed="$$failed $$check"; fi; \
+	  echo "$$check $$verdict" >> $(CHECKS_DIR)/verdicts.txt; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAILED:$$failed"; exit 1; fi; echo "checks: all passed"
 
@@ -170,6 +176,10 @@ check-scan: $(CHECK_ODB) flow/sim_netlist.tcl scripts/scan_chains.py tests/scan/
 check-top-layer: $(CHECKS_DIR)/stage/stage.def scripts/check_top_layer.py
 	python3 scripts/check_top_layer.py $(CHECKS_DIR)/stage/stage.def --top-layer Metal5 \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# Decap capacitance in the stage's layout
+check-decap: $(CHECKS_DIR)/stage/stage.def scripts/check_decap.py
+	python3 scripts/check_decap.py $(CHECKS_DIR)/stage/stage.def --cells "$(DECAP_CELLS)" --target-pf $(DECAP_TARGET_PF)
 
 # Targets from the layout and the figures above
 check-targets: $(CHECKS_DIR)/stage/stage.def
