@@ -44,11 +44,23 @@ test ci:
 	bash tests/ci.sh
 
 # Whole sign-off from a clean checkout: the layout is built once and judged at both grades. SIGNOFF_FLAGS takes
-# --record for the run whose figures are kept, or --release for the release bars. The timing at the sharp end of the
-# board's edge range runs first for each grade, and its verdict counts too. The two whole runs go side by side, as
-# three ran the machine out of memory. Releases 1.0 to 2.0 are rebuilt from their release commit (README).
+# --record for the run whose figures are kept, or --release for the release bars. The project's own checks of both
+# grades run first, and each of their misses must stand in signoff/pending under its key. The timing at the sharp
+# end of the board's edge range runs next for each grade, and its verdict counts too. The two whole runs go side by
+# side, since three ran the machine out of memory and nothing else may run beside them. Releases 1.0 to 2.0 are
+# rebuilt from their release commit (README).
+GRADE_CHECKS := 115=build/checks 125=build/checks_fast
+
 signoff: gds
 	status=0; mkdir -p build/signoff; \
+	pids=; \
+	for grade in $(GRADE_CHECKS); do \
+	  $(MAKE) --no-print-directory checks GRADE=$${grade%%=*} > build/signoff/checks_$${grade%%=*}.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	$(PYTHON) scripts/check_misses.py --pending signoff/pending $(addprefix --grade ,$(GRADE_CHECKS)) \
+	  --out build/signoff/misses.txt || status=1; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only slack,electrical,clocks -D input_edge_ns=0.12 \
 	    --out build/signoff/sharp_edges_$$level || status=1; \

@@ -16,6 +16,7 @@ SKEW_NS = 0.6
 SRAM_LEAD_NS = (0.0, 0.25)
 FLOP_SPREAD_NS = 0.35
 HOLD_AREA_PCT = 8.0
+FULL_POWER_MW = 16.3
 IDLE_POWER_PCT = 15.0
 PADS_PER_SIDE = 14
 SUPPLY_PADS_PER_SIDE = 4
@@ -296,7 +297,7 @@ def main():
         record(f"flop spread (plan), {corner}", f"at most {FLOP_SPREAD_NS} ns", f"{spread:.3f} ns{estimate}",
                spread <= FLOP_SPREAD_NS, source, plan=True)
 
-    # Idle against full-load standard-cell power, valid only from a passing workload run
+    # Full-load and idle standard-cell power, valid only from a passing workload run
     power_source = f"{os.path.basename(args.power_idle)}, {os.path.basename(args.power_full)}"
     try:
         full = read_figures(args.power_full)
@@ -322,11 +323,15 @@ def main():
         share = 100.0 * idle_mw / full_mw
         passed = bench.startswith("bench BENCH PASS")
         note = "" if passed else f", but the workload run failed: {bench}"
+        record("full-load power", f"at most {FULL_POWER_MW:g} mW in the standard cells",
+               f"{full_mw:.3f} mW{grade}{estimate}{note}", full_mw <= FULL_POWER_MW and passed,
+               f"{os.path.basename(args.power_full)}, {os.path.basename(args.workload)}")
         record("idle power", f"at most {IDLE_POWER_PCT:g}% of full load",
                f"{share:.1f}% ({idle_mw:.2f} of {full_mw:.2f} mW{grade}){estimate}{note}",
                share <= IDLE_POWER_PCT and passed, f"{power_source}, {os.path.basename(args.workload)}")
     except (OSError, KeyError, ValueError) as error:
-        cannot("idle power", f"at most {IDLE_POWER_PCT:g}% of full load", str(error), power_source)
+        cannot("full-load and idle power", f"at most {FULL_POWER_MW:g} mW, idle {IDLE_POWER_PCT:g}% of it", str(error),
+               power_source)
 
     # Print and write the table
     titles = ("target", "limit", "measured", "result", "source")

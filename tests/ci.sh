@@ -90,6 +90,7 @@ step pad-list-check bash tests/pads/run.sh
 step levels-check bash tests/levels/run.sh
 step decap-check bash tests/decap/run.sh
 step power-breakdown-check bash tests/power_breakdown/run.sh
+step check-misses-check bash tests/check_misses/run.sh
 
 # Synthesis, and the equivalence of its netlist with the RTL beside the layout
 step synthesis make --no-print-directory synth
