@@ -3,8 +3,9 @@
 LAYOUT_TOOL    ?= /usr/local/bin/laypnr
 LAYOUT_THREADS ?= 8
 
-# The routed ECO places and routes its edits with the router's own command
+# The routed ECO places and routes its edits with the router's own command, and prices setup repair's area
 export ECO_ROUTING_TCL = $(SPC_ROOT)/tools/eco_routing.tcl
+export ECO_REPAIR_TCL  = $(SPC_ROOT)/tools/eco_repair.tcl
 
 # Clock tree options. They replace the flow's own set, so the cluster size of 8 that IHP's fanout limit needs is
 # repeated here. Without a bound on skew, laypnr spends skew on data paths. The slew aim is eased by 1/0.6 and the
