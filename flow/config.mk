@@ -97,5 +97,9 @@ export ECO_SLOW_C_SCALE  = 1.12
 export ECO_FAST_C_SCALE  = 0.88
 export ECO_SETUP_MARGIN  = 0.12
 
+# Setup repair in the routed ECO may spend up to 20% of cell area for 1% of the period. The core is at 60%
+# utilisation and the last misses lie on a few paths, so area is cheap beside a missed clock.
+export ECO_AREA_PER_PERIOD = 20
+
 # Fill cells alone after routing, because decap cells placed then break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -13,6 +13,7 @@ extract_parasitics {*}$extract_args
 
 source $::env(SPC_ROOT)/flow/clock_arrivals.tcl
 source $::env(ECO_ROUTING_TCL)
+source $::env(ECO_REPAIR_TCL)
 
 # The clock-tree stage has delayed the early leaves, so the routed tree is only reported here
 route_edits
@@ -51,6 +52,7 @@ read_corner_parasitics "before repair"
 # and the repair stopped at it (-0.103 ns here, +0.047 ns in sign-off's timing of the same build) without
 # touching the 64 ends behind it.
 set_false_path -setup -to [get_ports irq]
+repair_price $::env(ECO_AREA_PER_PERIOD)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_path_exceptions -setup -to [get_ports irq]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

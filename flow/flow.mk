@@ -128,7 +128,7 @@ $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb $(call stamp,route)
 # Routed ECO: SRAM clock delays, then setup and hold repair on extracted parasitics
 eco: $(RESULTS)/5_2_route.odb
 
-STAMP_eco = flow/eco.tcl flow/clock_arrivals.tcl flow/worst_paths.tcl tools/eco_routing.tcl
+STAMP_eco = flow/eco.tcl flow/clock_arrivals.tcl flow/worst_paths.tcl tools/eco_routing.tcl tools/eco_repair.tcl
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_drt.odb $(call stamp,eco)
 	$(ORFS) run RUN_SCRIPT=$(SPC_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco > /dev/null
