@@ -249,6 +249,10 @@ frame accepted after that starts a map lookup from the solution registers (zero-
 solution, which has status bit 9 set. Clearing SOLVE_EN lets a running solution finish and send its frame, and drops a
 held frame.
 
+Set SOLVE_EN only while the stage lies within the solver's offset limits of the solution registers, which after rst_n
+and SOLVER_RST hold the zero pose. The solver chapter gives the limits under "Limits". Beyond them the iteration can
+diverge while every solution is marked valid.
+
 A receiver reset sets the lengths back to zero at the next accepted frame, while the solution registers keep their
 values. Reset the solver together with the receiver, so that the position restarts from zero.
 

@@ -300,9 +300,15 @@ Lengths and solution outside lanes     40-bit lengths and 48-bit registers in th
 Limits
 ------
 
-- A step of the solution must stay below 2^31 u (2^27 counts) per coordinate, and a residual 16 L - M too. A
-  larger offset, such as a stage far from the solution registers when the solver is enabled, is covered over
-  several samples whose solutions are marked valid. From 1.1e9 counts away the model took 33 samples.
+- The number formats bound how far the stage may lie from the solution registers. Each residual 16 L_i - M_i and
+  each step must stay within 32 bits (2^31 u, 2^27 counts), and so must each word of the right-hand side, b_l =
+  sum_i r_i J_il in row 6 of the normal matrix, in u times the Jacobian's unit. For an offset d of coordinate j
+  alone, r_i is about G_ij d and b_l about sum_i G_il G_ij d, so d must stay below 2^31 over the largest G_ij and
+  over the largest sum_i G_il G_ij, both by magnitude (G in u per u or u per r). The right-hand side is the tighter
+  bound. With the gains of the model's ``example_geometry(1)`` it allows about 1.7e7 counts in x and y, 8.4e6
+  counts in z and 2.9 to 5.9 mrad in the rotations, where the residuals alone would allow 6.7e7 counts and 70 to
+  94 mrad. Beyond these limits the iteration can diverge while every solution is marked valid. Enable the solver
+  only with the stage within them of the solution registers, which after SOLVER_RST hold the zero pose.
 - The Jacobian of iteration 2 is exact for rotation steps below 2^23 r (about 2 mrad) per sample. Beyond that the
   cosine term saturates and only the convergence suffers.
 - delta must stay below 2^23 x 2^-36 (1.2e-4), and the tracker's change below 2^19 counts.
