@@ -337,7 +337,7 @@ Registers that only hold data (the FIFO words, the receiver's candidates and off
 memory request's address and data) have no reset. None of them is read before it is written.
 
 rst_n asserts every reset asynchronously. In clk it clears both stages of u_sync_rst, whose output rst_clk_n clears
-the soft reset flops, and rx_run clears the ph_clk synchroniser u_sync_rst_ph. The SPI flops see rst_n directly. The
+the soft reset flops, and ph_run clears the ph_clk synchroniser u_sync_rst_ph. The SPI flops see rst_n directly. The
 longest chain is therefore three asynchronous clears and two reset trees. That is about 5 ns by estimate, since no
 timing run has measured it yet. No clock has to run while rst_n is low, and the 100 ns of the interface leaves a wide
 margin. After rst_n rises, rst_clk_n is released at the second clk edge, the soft reset flops and po_tick at the
@@ -348,8 +348,10 @@ A soft reset bit asserts its reset at the first clk edge after the register writ
 after the clearing write. One cycle would clear all its logic, and the bit cannot be cleared sooner than one SPI
 transaction later (48 spi_sclk periods, 1.92 us at 25 MHz). So the minimum is one register write.
 
-For the receiver, the flop rx_run clears the ph_clk synchroniser u_sync_rst_ph asynchronously, so the ph_clk side and
-its write pointer are reset without a ph_clk edge. The same flop clears u_sync_ph_ready, whose output is rst_rx_n. The
+For the receiver, the flop ph_run clears the ph_clk synchroniser u_sync_rst_ph asynchronously, so the ph_clk side and
+its write pointer are reset without a ph_clk edge. The flop rx_run, which loads from the same soft reset bit at the
+same clk edge, clears u_sync_ph_ready, whose output is rst_rx_n. ph_run is a flop of its own because its path into
+ph_clk is a crossing. The
 clk side is released only when that synchroniser has seen the ph_clk side out of reset, which needs two ph_clk rising
 edges and then two to three clk edges. With ph_clk stopped, both sides stay in reset, so the clk side can never read
 an old write pointer. Word assembly restarts at the next rising edge of ph_frame, because the falling-edge frame
@@ -372,7 +374,7 @@ ph_clk    clk       u_ph_rx.wr_gray                      Gray synchroniser      
 ph_clk    clk       u_ph_rx.fifo                         Qualified by           u_ph_rx candidates, word count,
                                                          u_sync_wr              lengths, outcome pulses
 clk       ph_clk    u_ph_rx.rd_gray                      Gray synchroniser      u_ph_rx.u_sync_rd
-clk       ph_clk    u_clk_rst.rx_run                     Reset, released by     u_clk_rst.u_sync_rst_ph
+clk       ph_clk    u_clk_rst.ph_run                     Reset, released by     u_clk_rst.u_sync_rst_ph
                                                          ph_clk
 ph_clk    clk       u_clk_rst.ph_ready                   Synchroniser, cleared  u_clk_rst.u_sync_ph_ready
                                                          by rx_run
@@ -387,9 +389,9 @@ pad       clk       sync                                 Synchroniser           
 pad       spi_clk   rst_n, spi_cs_n                      Asynchronous reset     SPI flops, see the resets above
 ========  ========  ===================================  =====================  =========================================
 
-u_sync_ph_ready is cleared by rx_run and not by the chip reset, and u_sync_rst_ph is cleared by a clk flop. The
-crossing check has to list rx_run as the clear of both. Note that ph_data and ph_frame are not crossings. They are
-source-synchronous with ph_clk and are timed against it.
+u_sync_ph_ready is cleared by rx_run and not by the chip reset, and u_sync_rst_ph is cleared by the clk flop
+ph_run. The crossing check lists ph_run as the clear of u_sync_rst_ph. Note that ph_data and ph_frame are not
+crossings. They are source-synchronous with ph_clk and are timed against it.
 
 Board timing
 ------------
@@ -486,7 +488,7 @@ Limitations
 * The receiver's latency, 10 to 11 clk cycles from the last byte of word 8 to rx_frame_ok, comes before the
   sequencer's own loading of the lengths, and the plan's 12-cycle row for receiving has to cover both.
 * A third solution that replaces a queued one is lost without a count. Only its error flag is carried on.
-* The resets that cross domains (rx_run into ph_clk, rst_n and spi_cs_n into the SPI logic) are not judged by the
+* The resets that cross domains (ph_run into ph_clk, rst_n and spi_cs_n into the SPI logic) are not judged by the
   crossing check. The unit testbenches cover them in simulation only.
 * rst_n must rise at least half an spi_sclk period before the first rising edge of a transaction. This is a board
   rule, like the one for spi_cs_n.
