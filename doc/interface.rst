@@ -147,7 +147,7 @@ Bits      Content
 47        1 for a read, 0 for a write
 46:40     Register address
 39:32     Turnaround: spi_mosi is ignored and spi_miso is 0
-31:0      Data: from spi_mosi for a write, on spi_miso for a read
+31:0      Data: from spi_mosi for a write, on spi_miso for a read; spi_miso is 0 in a write
 ========  ===============================================================
 
 Lower spi_cs_n at least half an spi_sclk period before the first rising edge of spi_sclk, and keep spi_sclk low
@@ -178,7 +178,7 @@ Address  Name          Type   Content
 0x05     MEM_ADDR      RW     [12:9] memory (0 to 7 profile of axis 0 to 7, 8 calibration), [8:0] word
 0x06     MEM_WDATA0    RW     Write data, bits 31:0
 0x07     MEM_WDATA1    RW     Write data, bits 63:32 (calibration memory only)
-0x08     MEM_CMD       W      1 starts a read, 2 starts a write; other values are ignored
+0x08     MEM_CMD       W      1 starts a read, 2 starts a write; other values are ignored; reads 0
 0x09     MEM_RDATA0    R      Read data, bits 31:0
 0x0A     MEM_RDATA1    R      Read data, bits 63:32 (0 for a profile memory)
 0x0B     FRAMES        R      Accepted frames, modulo 2^32
@@ -239,15 +239,17 @@ rst_n is asserted asynchronously and released through synchronisers on clk and p
 receiver to leave reset. While RX_RST is set, or ph_clk is stopped after it was set, STATUS.RX_IN_RESET is 1 and the
 receiver accepts no frame. Every frame whose ph_frame rises after RX_IN_RESET has cleared is received, and a frame
 that starts earlier may or may not be. A soft
-reset bit holds its logic in reset for as long as it is 1, so the minimum length is one register write. A memory
+reset bit holds its logic in reset from the clk edge after its write takes effect, for as long as it is 1, so the
+minimum length is one register write. A memory
 command made while SOLVER_RST is 1 waits until it is cleared, because the map unit and the sequencer serve the
 memories. The memories
 keep their contents through every reset.
 
 After rst_n the solver is disabled. Load the profiles and the calibration memory, then set CTRL.SOLVE_EN. The first
 frame accepted after that starts a map lookup from the solution registers (zero-order prediction) and then the first
-solution, which has status bit 9 set. Clearing SOLVE_EN lets a running solution finish and send its frame, and drops a
-held frame.
+solution, which has status bit 9 set. When SOLVER_RST clears with SOLVE_EN set, the solver starts as after setting
+SOLVE_EN: the first frame accepted runs the lookup from the cleared registers, and its solution has status bit 9 set.
+Clearing SOLVE_EN lets a running solution finish and send its frame, and drops a held frame.
 
 Set SOLVE_EN only while the stage lies within the solver's offset limits of the solution registers, which after rst_n
 and SOLVER_RST hold the zero pose. The solver chapter gives the limits under "Limits". Beyond them the iteration can

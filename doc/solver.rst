@@ -54,8 +54,8 @@ piece      a piece of a solution register from the sequencer (below)
 The pieces split a 48-bit register X so that the products stay exact. HIGH(X) is X[47:24] + X[23] (saturated to 24
 bits) and LOW(X) is X[23:0] as a signed number, so X = 2^24 HIGH + LOW. LOW8(X) is LOW(X) shifted right by 8. TH(k)
 and TH2(k) are rotation k of the solution, shifted right by 8 and by 7 and saturated to 24 bits. The predicted pose
-is 2S - S_prev (48 bits, wrapping) once two solutions have been committed since the solver was enabled, and S
-before that.
+is 2S - S_prev (48 bits, wrapping) once two solutions after the enable have been committed (a solution already
+running when SOLVE_EN rises does not count), and S before that.
 
 ==============================  ==============================  ===============================================
 Quantity                        Unit                            Word
@@ -96,7 +96,7 @@ Words    Content                                  Word                 Value of 
 48-51    spot c_i at the zero pose: word 48 + p   2^-16 point          points
 52-55    optical length A_i: word 52 + p          256 counts           counts / 256
 56       bits 31:0 R60, bits 63:32 R56            integers             2^60 / 16T and 2^56 / 16T, rounded
-57       bits 31:0 pivot threshold                2^-16                pivots at or below it are flagged
+57       bits 31:0 pivot threshold, signed        2^-16                pivots at or below it are flagged
 58-61    home height h0_i: word 58 + p            u                    map lookup at spot c_i
 =======  =======================================  ===================  ================================================
 
