@@ -118,6 +118,24 @@ def board_misses(folder):
     return misses
 
 
+def board_settings_misses(folder):
+    """Failures of the settings table: a board with no setting, or the reset setting on boards within 6 pF."""
+    path = folder / "board_settings.txt"
+    misses = []
+    for line in path.read_text().splitlines():
+        if not line.startswith("FAIL"):
+            continue
+        if re.match(r"FAIL: setting \d+ fails at the \w+ corner with po_clk", line):
+            misses.append(("board_reset_6pf", line[len("FAIL: "):]))
+        elif re.match(r"FAIL: po_clk \S+ pF has no setting", line):
+            misses.append(("board_settings", line[len("FAIL: "):]))
+        else:
+            raise Unreadable(f"{path}: cannot read '{line}'")
+    if not any(line.startswith("Boards ") for line in path.read_text().splitlines()):
+        raise Unreadable(f"{path} holds no count of boards")
+    return misses
+
+
 def clock_misses(folder):
     misses = []
     files = sorted(folder.glob("clock_*.txt"))
@@ -162,6 +180,8 @@ def grade_misses(folder):
         try:
             if check == "check-board":
                 misses = board_misses(folder)
+            elif check == "check-board-settings":
+                misses = board_settings_misses(folder)
             elif check == "check-clock":
                 misses = clock_misses(folder)
             elif check == "check-targets":

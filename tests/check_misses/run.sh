@@ -59,21 +59,32 @@ expect() {
 expect listed 0 "$CASES/pending" "115=$CASES/grade" -- \
   "check-board             board_reset_6pf         listed      po_clk7_data1 at the slow corner" \
   "check-clock             clock_flop_spread       listed      flop_spread missed in clock_slow.txt" \
+  "check-board-settings    board_reset_6pf         listed      setting 2 fails at the slow corner with po_clk 7 pF" \
   "check-targets           clock_flop_spread       listed      flop spread (plan), slow missed" \
-  "Misses: passed, 3 misses, each listed in $CASES/pending"
+  "Misses: passed, 4 misses, each listed in $CASES/pending"
 expect two_grades 0 "$CASES/pending" "115=$CASES/grade" "125=$CASES/grade" -- \
-  "Misses: passed, 6 misses, each listed in $CASES/pending"
+  "Misses: passed, 8 misses, each listed in $CASES/pending"
 
 # A miss without its row
 expect unlisted 1 "$CASES/pending_short" "115=$CASES/grade" -- \
   "board_reset_6pf         NOT LISTED  po_clk7_data1 at the slow corner" \
-  "Misses: FAILED, 1 not listed in $CASES/pending_short"
+  "Misses: FAILED, 2 not listed in $CASES/pending_short"
 
 # A check that failed with no figure behind it takes the check's own key
 variant scan_failed
 sed -i 's/^check-scan pass/check-scan FAIL/' "$OUT/scan_failed/verdicts.txt"
 expect scan_failed 1 "$CASES/pending" "115=$OUT/scan_failed" -- \
   "check-scan              scan_shift              NOT LISTED  failed"
+
+# A board with no PO_DELAY setting has a key of its own, and a line of the table that cannot be read fails
+variant no_setting
+echo "FAIL: po_clk 8 pF has no setting for data 1..10 pF" >> "$OUT/no_setting/board_settings.txt"
+expect no_setting 1 "$CASES/pending" "115=$OUT/no_setting" -- \
+  "check-board-settings    board_settings          NOT LISTED  po_clk 8 pF has no setting for data 1..10 pF"
+variant bad_settings
+echo "FAIL: the table is empty" >> "$OUT/bad_settings/board_settings.txt"
+expect bad_settings 1 "$CASES/pending" "115=$OUT/bad_settings" -- \
+  "figures unreadable: $OUT/bad_settings/board_settings.txt: cannot read 'FAIL: the table is empty'"
 
 # A check that did not run
 variant not_run
