@@ -125,14 +125,38 @@ $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb $(call stamp,route)
 	$(ORFS) do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
 
-# Routed ECO: SRAM clock delays, then setup and hold repair on extracted parasitics
+# Release 3.1 is release 3.0's layout with the held-frame fix as a functional ECO. Release 3.0 is rebuilt from its
+# commit by its own scripts under build/base, which needs the checkout's history, and the ECO adds the fix's one gate
+# to its routed database. The synthesised netlist of this RTL stays the reference of sign-off's equivalence check.
+RELEASE_BASE := 62d60b1
+BASE_DIR     := $(SPC_ROOT)/build/base
+BASE_RESULTS := $(BASE_DIR)/build/flow/results/ihp-sg13g2/spc/base
+
+$(BASE_DIR)/Makefile:
+	rm -rf $(BASE_DIR)
+	mkdir -p $(BASE_DIR)
+	git -C $(SPC_ROOT) archive $(RELEASE_BASE) | tar -x -C $(BASE_DIR)
+
+# Sign-off's frozen check compares the final layout with release 3.0's final DEF
+$(BASE_RESULTS)/5_2_route.odb $(BASE_RESULTS)/6_final.def &: $(BASE_DIR)/Makefile
+	MAKEFLAGS= $(MAKE) --no-print-directory -C $(BASE_DIR) final > $(BASE_DIR)/layout.log 2>&1 \
+	  || { tail -20 $(BASE_DIR)/layout.log; exit 1; }
+	grep -E "^ECO|^worst slack" $(BASE_DIR)/build/flow/logs/ihp-sg13g2/spc/base/5_2_eco.log
+
+# Held-frame ECO: the held-frame flag's next state ANDed with solve_en, placed and routed on release 3.0's routed
+# database, as the ECO of a full layout run (flow/eco.tcl) would otherwise write it
 eco: $(RESULTS)/5_2_route.odb
 
-STAMP_eco = flow/eco.tcl flow/clock_arrivals.tcl flow/worst_paths.tcl tools/eco_routing.tcl tools/eco_repair.tcl
+STAMP_held_frame = flow/held_frame_eco.tcl tools/eco_routing.tcl
 
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_drt.odb $(call stamp,eco)
-	$(ORFS) run RUN_SCRIPT=$(SPC_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco > /dev/null
-	grep -E "^ECO|^worst slack" $(FLOW_BUILD)/logs/ihp-sg13g2/spc/base/5_2_eco.log
+$(RESULTS)/5_2_route.odb: $(BASE_RESULTS)/5_2_route.odb $(BASE_RESULTS)/6_final.def $(SYNTH_NETLIST) \
+    $(call stamp,held_frame)
+	mkdir -p $(RESULTS) $(FLOW_BUILD)/logs/ihp-sg13g2/spc/base $(REPORTS)
+	cp $(BASE_RESULTS)/5_2_route.odb $(RESULTS)/held_frame_start.odb
+	cp $(BASE_RESULTS)/5_1_grt.sdc $(RESULTS)/5_1_grt.sdc
+	cp $(BASE_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v
+	$(ORFS) run RUN_SCRIPT=$(SPC_ROOT)/flow/held_frame_eco.tcl RUN_LOG_NAME_STEM=5_2_held_frame > /dev/null
+	grep -E "^Held frame|^worst slack" $(FLOW_BUILD)/logs/ihp-sg13g2/spc/base/5_2_held_frame.log
 
 fill: $(RESULTS)/5_route.odb
 
