@@ -116,7 +116,7 @@ supply pins of the hand-off views carries the decap cells.
 Board loads and PO_DELAY
 ------------------------
 
-Release 1.1 lets the host move po_clk against the data with PO_DELAY (``doc/interface.rst``). The table gives the
+PO_DELAY moves po_clk against the data (``doc/interface.rst``). The table gives the
 settings that meet setup and hold at the pins at the slow, typical and fast corners, by the load on po_clk (rows)
 and on a data or frame pin (columns), from the board check on the routed layout. Take a setting that appears both
 under the lightest and under the heaviest of your data loads. Rows and columns marked * lie below the pad's delay
@@ -139,18 +139,27 @@ tables, which start at 2 pF, and are extrapolated.
 The table is the same at both grades: the window is checked on one po_clk edge, and the board settings check
 gives the same settings at 8.696 and 8.000 ns. Every combination of 1 to 10 pF has a setting; on the 10 by 10
 grid of po_clk and the lightest and heaviest data loads, the tightest boards have 8 pF on po_clk and data loads of
-1 to 10 pF, which take setting 0 (+0.003 ns setup at the slow corner with 10 pF on a data pin). Each step moves
-po_clk by 0.229 ns at the slow corner, 0.141 ns typical and 0.092 ns fast. The reset setting, 2, meets every board
-whose loads lie within 4 pF of each other. Boards built to release 1.0's rule of 6 pF must write PO_DELAY: setting
-2 misses hold by 0.162 ns with 7 pF on po_clk and 1 pF on the data, and setup by 0.029 ns with 1 and 7 pF, at the
-slow corner.
+1 to 10 pF, which take setting 0 (+0.003 ns setup at the slow corner with 10 pF on a data pin).
+
+==========================================  ==============================================================
+PO_DELAY rule                               Figure
+==========================================  ==============================================================
+Any loads from 1 to 10 pF on each pin       write the setting from the table once after rst_n
+Reset setting (2), no write                 meets boards whose loads lie within 4 pF of each other
+Reset setting at 7 pF po_clk, 1 pF data     misses hold by 0.162 ns, slow corner
+Reset setting at 6 pF po_clk, 1 pF data     misses hold by 0.051 ns, slow corner
+Reset setting at 1 pF po_clk, 7 pF data     misses setup by 0.029 ns, slow corner
+Mean step of one setting                    0.229 ns slow, 0.141 ns typical, 0.092 ns fast
+==========================================  ==============================================================
+
+A board built to a rule of loads within 6 pF of each other, with 6 pF on po_clk and 1 pF on the data, must write
+PO_DELAY, or it misses hold when hot.
 
 Not met
 -------
 
 - Without a write of PO_DELAY, the position link's window is met only where the loads lie within 4 pF of each
-  other. A board built to release 1.0's rule of 6 pF must write the setting from the table: the reset setting
-  misses hold by 0.162 ns with 7 pF on po_clk and 1 pF on the data, at the slow corner.
+  other (the PO_DELAY rule under "Board loads and PO_DELAY").
 - The clock plan's flop spread of 0.35 ns: the flops' clock arrivals spread over 0.443 ns at the slow corner. Skew
   with the SRAM clock pins meets the specification's 0.6 ns.
 - Sign-off's ``routing.top_layer`` item counts the bond pads' TopMetal2 openings as routing and reads 36 nets above

@@ -243,7 +243,7 @@ figures given below as measured come from the board check on the ECO's routed da
      - The specification gave steps of 0.27, 0.18 and 0.13 ns at slow, typical and fast, the delay cell's falling
        delays at 10 fF. The rising edge of po_clk moves less with a tap's real load.
      - minor
-     - The specification gives the steps measured by the board check on the layout: 0.225, 0.139 and 0.091 ns.
+     - The datasheet gives the steps that the board check measures on the layout, and the interface refers to it.
      - board check, step per corner in its table
    * - E8
      - Synthesis stores the select bits that reset to 1 (po_delay_sel[0] and [1], and bits 0 and 1 of PO_DELAY) as

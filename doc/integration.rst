@@ -29,17 +29,10 @@ pad at the slow corner. There, with 5% OCV, no fixed launch can meet both 1 pF o
 the reverse: the load spread takes 2.30 ns of the 3 ns window, OCV 0.81 ns and uncertainty 0.31 ns
 (``scripts/po_link_budget.py``).
 
-Release 1.0 therefore asks you to keep the load on po_clk within 6 pF of the load on each data and frame pin, and
-meets the window at that rule's edge by 0.065 ns on setup and 0.154 ns on hold at the slow corner
-(``runs/05-position-link.rst``).
-
-Release 1.1 adds PO_DELAY, which moves po_clk against the data in steps of 0.225 ns at the slow corner. Every
-combination of loads from 1 to 10 pF on po_clk and on each data pin has a setting that meets the window at all three
-corners; ``doc/datasheet.rst`` (Board loads and PO_DELAY) and ``doc/pads.rst`` give the table. Write the setting
-for your board once after rst_n, before you rely on the link. Without a write, the reset setting meets boards whose
-loads lie within 5 pF of each other. A board built to release 1.0's 6 pF rule must write PO_DELAY, because at the
-slow corner the reset setting misses setup by 0.094 ns with 1 pF on po_clk and 7 pF on the data, and hold by
-0.073 ns the other way round (``runs/09-release-1.1.rst``).
+PO_DELAY therefore moves po_clk against the data in steps of one delay cell. The datasheet's table under "Board loads and
+PO_DELAY" gives a setting for any loads from 1 to 10 pF on po_clk and on each data pin, and the rule for the reset
+setting, which serves boards whose loads lie within 4 pF of each other. Write the setting for your board once after
+rst_n, before you rely on the link.
 
 Clocking and resets
 -------------------

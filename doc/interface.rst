@@ -78,17 +78,16 @@ Position link
 po_clk is clk divided by three: high for one clk period and low for two. po_data and po_frame change together with
 the rising edge of po_clk and are held for the whole po_clk period, so a receiver samples them on the falling edge of
 po_clk or later. At the pins, every data and frame edge lies within 1.5 ns of the rising edge of po_clk, with loads
-of up to 10 pF on each pin when the loads lie within 6 pF of each other. po_clk runs whenever the chip is out of
-reset.
+of up to 10 pF on each pin, at the PO_DELAY setting for your loads from the table under "Board loads and PO_DELAY"
+in the datasheet. The reset setting serves boards whose loads lie within 4 pF of each other, and the datasheet gives
+the rule with its figures. po_clk runs whenever the chip is out of reset.
 
-For boards whose loads differ by more, you move po_clk against the data with PO_DELAY. po_clk leaves the core
-through a line of eight taps, seven delay cells long, and a multiplexer, and each data and frame pin through one
-delay cell and a multiplexer of the same kind on the same select with its inputs joined, so that the data and po_clk
-pass the same multiplexer paths at every setting. SETTING 2 is the reset value; it puts po_clk one delay cell after
-the data, where the window's setup and hold margins are closest. Each step up moves po_clk later against the data by one
-delay cell (0.225 ns at the slow corner, 0.139 ns typical and 0.091 ns fast, measured on the layout), and each step
-down moves it earlier by the same. The table under "Board loads and PO_DELAY" in the datasheet gives the setting for
-your loads. The reset setting meets the window on boards whose loads lie within 5 pF of each other.
+PO_DELAY moves po_clk against the data. po_clk leaves the core through a line of eight taps, seven delay cells
+long, and a multiplexer, and each data and frame pin through one delay cell and a multiplexer of the same kind on
+the same select with its inputs joined, so that the data and po_clk pass the same multiplexer paths at every
+setting. SETTING 2 is the reset value; it puts po_clk one delay cell after the data, where the window's setup and
+hold margins are closest. Each step up moves po_clk later against the data by one delay cell, and each step down
+moves it earlier by the same. The datasheet gives the step at each corner.
 
 The multiplexers' select loads from PO_DELAY only at the clk edge one period after po_clk falls, when every tap of
 the line is low and the data in their lines hold still, so a write never cuts or stretches a po_clk pulse and
