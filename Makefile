@@ -46,9 +46,9 @@ test ci:
 # Whole sign-off from a clean checkout: the layout is built once and judged at both grades. SIGNOFF_FLAGS takes
 # --record for the run whose figures are kept, or --release for the release bars. The project's own checks of both
 # grades run first, and each of their misses must stand in signoff/pending under its key. The timing at the sharp
-# end of the board's edge range runs next for each grade, and its verdict counts too. The two whole runs go side by
-# side, since three ran the machine out of memory and nothing else may run beside them. Releases 1.0 to 2.0 are
-# rebuilt from their release commit (README).
+# end of the board's edge range runs next for each grade, and its verdict counts too. The whole runs go one after
+# the other, since two side by side ran a 48 GB machine out of memory with nothing else running. Releases 1.0 to
+# 3.0 are rebuilt from their release commit (README).
 GRADE_CHECKS := 115=build/checks 125=build/checks_fast
 
 signoff: gds
@@ -65,11 +65,9 @@ signoff: gds
 	  $(SIGNOFF) run signoff/$$level.toml --only slack,electrical,clocks -D input_edge_ns=0.12 \
 	    --out build/signoff/sharp_edges_$$level || status=1; \
 	done; \
-	pids=; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) > build/signoff/$$level.log 2>&1 || status=1; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(LEVELS); do echo "== $$level"; tail -4 build/signoff/$$level.log; done; \
 	exit $$status
 
