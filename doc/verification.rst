@@ -527,7 +527,7 @@ The survivors below are not caught. None has a proof, and each reason says what 
   9 errors, the first at position frame 49): six coordinates run out at the step limit for 48 samples, then axis 0
   gets a gain of -2^31 on all six while the solver runs, so that its modelled length of about -2^47.14 u must be
   clamped to -2^47 u. The accumulator's own saturation (mac_lane.sv lines 137 and 138) is still not reached.
-* 1-4, rtl/recip_unit.sv:140, bit 41 of the reciprocal's multiplier stuck at 0. Only the last Newton-Raphson product
+* 1-4, rtl/recip_unit.sv:145, bit 41 of the reciprocal's multiplier stuck at 0. Only the last Newton-Raphson product
   can reach bit 41. The model's steps (reciprocal_quotient in model/spc/fixed.py), run over all 2^23 normalised
   mantissas, give at most 0x1FFFFFDCE0A, below 2^41. A zero pivot does set the bit, but it is always flagged, and the
   unit then sends the mantissa 2^23 - 1 whatever the product.
@@ -539,7 +539,7 @@ The survivors below are not caught. None has a proof, and each reason says what 
   simulation of the RTL against a copy with the gate held open ran all six runs with no difference in any output,
   in the sequencer's state, the solution registers or the reciprocal unit, while the gate was closed in 65% to 100%
   of the cycles. Only the power changes.
-* 1-108, rtl/seq_ctrl.sv:982, pipe1_valid set by an issue of a non-calibration step. pipe1_valid and pipe2_valid are
+* 1-108, rtl/seq_ctrl.sv:1006, pipe1_valid set by an issue of a non-calibration step. pipe1_valid and pipe2_valid are
   read only in calibration steps, and every calibration step starts by draining the lanes, which takes at least
   four cycles after the last issue, so both are clear again when it issues. A probe on the six runs counted 89,913
   such issues, and none reached a running calibration step within two cycles.
