@@ -7,11 +7,11 @@ beam-to-mirror geometry by two Newton iterations on two multiply-accumulate lane
 on a second link at a third of the core clock. An SPI port loads the mirror profiles and calibration constants.
 The die is 2,505 um square with 56 pads (14 a side, 20 of them supply) and nine SRAMs.
 
-This sheet describes release 3.0: release 2.0's chip in two speed grades on one layout, 115 MHz and 125 MHz. The
-function, pins, memories and cycle figures are the same at both. Every figure below comes from release 3.0's run
-of commit 62d60b1 (``runs/14-release-3.0.rst``): the chip built from a clean checkout, the ``signoff`` command's
-reports on its layout at both grades, and the project's own checks of the same layout at both grades (``make
-checks GRADE=115`` and ``GRADE=125``, ``make check-board-settings``). Power figures use the typical corner, at which
+This sheet describes release 3.1: release 3.0's chip, in two speed grades on one layout, 115 MHz and 125 MHz,
+with the solver's held frame mended by a one-gate ECO. The function, pins, memories and cycle figures are the same
+at both grades. Every figure below comes from release 3.1's run of commit 44dcc08 (``runs/15-release-3.1.rst``):
+the chip built from a clean checkout, the ``signoff`` command's reports on its layout at both grades, and the
+project's own checks of the same layout at both grades, which ``make signoff`` runs. Power figures use the typical corner, at which
 the SRAMs have their own models.
 
 Speed grades
@@ -79,7 +79,7 @@ Hold buffers                                8% of cell area       1.34%         
 Position link window, any loads to 10 pF    +-1.5 ns at the pins  met with a PO_DELAY setting (table)       all three
 Position link at reset, loads within 6 pF   +-1.5 ns at the pins  not met: -0.162 ns hold at 7/1 pF         slow
 Position link at reset, loads within 4 pF   +-1.5 ns at the pins  met                                       all three
-Decap of the plan in the final layout       1,200 pF              1,203.0 pF (36,609 cells)                                  typical
+Decap of the plan in the final layout       1,200 pF              1,203.0 pF (36,609 cells)                 typical
 DRC with seal ring and fill                 no marker             3 of 3 items pass, no marker              n/a
 LVS                                         clean                 25 of 25 items pass, decap included       n/a
 ==========================================  ====================  ========================================  ==========

@@ -46,4 +46,11 @@ release 3.0, 62d60b1  sign-off spc, OPEN     0.000   0.000   +0.047  0         0
 release 3.0, 62d60b1  sign-off spc_fast,     0.000   0.000   +0.047  0         n/a     1,220,209   ``14-release-3.0.rst``
                       ended for memory,
                       rest run in parts
+mended RTL, full run  sign-off timing 125,   -0.011  -0.014  +0.100  n/a       0       n/a         ``15-release-3.1.rst``
+                      FAIL
+ECO area price 20     sign-off timing, PASS  0.000   0.000   +0.100  n/a       0       n/a         ``15-release-3.1.rst``
+held-frame ECO, dev   sign-off logic, PASS   0.000   0.000   +0.047  0         n/a     1,220,218   ``15-release-3.1.rst``
+release 3.1, 44dcc08  sign-off spc, OPEN     0.000   0.000   +0.047  0         0       1,220,218   ``15-release-3.1.rst``
+release 3.1, 44dcc08  sign-off spc_fast,     0.000   0.000   +0.047  0         0       1,220,218   ``15-release-3.1.rst``
+                      OPEN
 ====================  =====================  ======  ======  ======  ========  ======  ==========  ==========================
