@@ -13,15 +13,17 @@ endif
 
 # Content stamps. A stage is redone when the content of its committed inputs changes, never for their dates
 # alone, so that a fresh checkout over a kept build folder redoes nothing. A stamp holds the checksums of the
-# inputs listed in STAMP_<name> and is rewritten only when one of them changes.
+# inputs listed in STAMP_<name> and is rewritten only when one of them changes. Each make writes its own
+# temporary file and renames it into place, so that two makes that check one stamp at once (the placed proof and
+# its mutant do) cannot remove each other's file.
 STAMP_DIR := $(FLOW_BUILD)/stamps
 stamp = $(STAMP_DIR)/$(1).sum
 
 %.sum: FORCE
 	$(if $(STAMP_$(notdir $*)),,$(error no inputs listed for the stamp $@))
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(STAMP_$(notdir $*))) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $(notdir $*) changed"; fi
+	@new=$@.new.$$$$; sha256sum $(sort $(STAMP_$(notdir $*))) > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "stamp: inputs of $(notdir $*) changed"; fi
 
 .PHONY: FORCE
 FORCE:
