@@ -1,14 +1,21 @@
 # Pad list with board timing, from the routed layout
 
+# GRADE (tools/checks.mk) sets the clk period of the port timing, and here the folder, the page, its title and the
+# board check's table of PO_DELAY settings, which make checks at the same grade writes
+ifeq ($(GRADE),125)
+PADS_DIR     ?= build/pads_fast
+PADS_OUT     ?= doc/pads_125mhz.rst
+else
 PADS_DIR     ?= build/pads
+PADS_OUT     ?= doc/pads.rst
+endif
 PADS_THREADS ?= 2
 PADS_MODES    = func shift
 PADS_CORNERS  = slow typ fast
 PADS_EDGES    = 3.0 0.12
-PADS_OUT     ?= doc/pads.rst
 PADS_ROOT    ?= $(SPC_ROOT)
 PADS_TIMING  ?= $(PADS_DIR)/ports
-PADS_EXTRA   ?=
+PADS_EXTRA   ?= --board-settings $(CHECKS_DIR)/board_settings.txt --grade '$(GRADE) MHz grade'
 
 .PHONY: pads
 
