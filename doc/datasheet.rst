@@ -9,10 +9,10 @@ The die is 2,505 um square with 56 pads (14 a side, 20 of them supply) and nine 
 
 This sheet describes release 3.1: release 3.0's chip, in two speed grades on one layout, 115 MHz and 125 MHz,
 with the solver's held frame mended by a one-gate ECO. The function, pins, memories and cycle figures are the same
-at both grades. Every figure below comes from release 3.1's run of commit 44dcc08 (``runs/15-release-3.1.rst``):
-the chip built from a clean checkout, the ``signoff`` command's reports on its layout at both grades, and the
-project's own checks of the same layout at both grades, which ``make signoff`` runs. Power figures use the typical corner, at which
-the SRAMs have their own models.
+at both grades. Every figure below comes from release 3.1's ``make signoff`` run of commit da07b07
+(``runs/16-release-3.1-signoff.rst``): the chip built from a clean checkout, the ``signoff`` command's reports on
+its layout at both grades, and the project's own checks of the same layout at both grades, which ``make signoff``
+runs. Power figures use the typical corner, at which the SRAMs have their own models.
 
 Speed grades
 ------------

@@ -53,4 +53,7 @@ held-frame ECO, dev   sign-off logic, PASS   0.000   0.000   +0.047  0         n
 release 3.1, 44dcc08  sign-off spc, OPEN     0.000   0.000   +0.047  0         0       1,220,218   ``15-release-3.1.rst``
 release 3.1, 44dcc08  sign-off spc_fast,     0.000   0.000   +0.047  0         0       1,220,218   ``15-release-3.1.rst``
                       OPEN
+release 3.1, da07b07  sign-off spc, OPEN     0.000   0.000   +0.047  0         0       1,220,218   ``16-release-3.1-signoff.rst``
+release 3.1, da07b07  sign-off spc_fast,     0.000   0.000   +0.047  0         0       1,220,218   ``16-release-3.1-signoff.rst``
+                      OPEN
 ====================  =====================  ======  ======  ======  ========  ======  ==========  ==========================
