@@ -73,10 +73,11 @@ hand-written folders, listed and not.
 Release run
 -----------
 
-The release record is one run from a clean checkout of commit 44dcc08 beside the locked limits, with an empty
-``build/``: ``make signoff SIGNOFF_FLAGS=--record`` rebuilt release 3.0 under ``build/base`` (final DEF SHA-256
-starting ``10cdda9501978088``, release 3.0's), applied the held-frame ECO and wrote the chip GDS (routed DEF
-``738bdd40da50d268``, byte for byte the development build's). It ran the project's checks of both grades side by
+The first release run was one run from a clean checkout of commit 44dcc08 beside the locked limits, with an
+empty ``build/``. The release's record is the later ``make signoff`` run of da07b07, in one piece
+(``16-release-3.1-signoff.rst``). In the first run, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt release 3.0
+under ``build/base`` (final DEF SHA-256 starting ``10cdda9501978088``, release 3.0's), applied the held-frame
+ECO and wrote the chip GDS (routed DEF ``738bdd40da50d268``, byte for byte the development build's). It ran the project's checks of both grades side by
 side and judged them: ``Misses: passed, 32 misses, each listed in signoff/pending`` (at each grade 12 under
 ``board_reset_6pf``, its two board cases and ten failures of the reset setting, one under each of the two other
 board rows, and the flop spread twice under ``clock_flop_spread``). The timing at 0.12 ns board edges (``--only
@@ -89,7 +90,7 @@ SIGNOFF OPEN, 29 passed, with only its ``routing.top_layer`` row open (drc 3 of 
 of spc_fast's run. spc's whole run was then started again alone in the same build, with ``--record``
 (``signoff run signoff/spc.toml --record``), after spc_fast's had ended: SIGNOFF OPEN, 29 passed, with only its
 ``routing.top_layer`` row open (drc 3 of 3 in 4,050 s, lvs 25 of 25 in 2,259 s). ``make signoff`` now runs
-the two whole runs one after the other (d900eec), a form that has not run in full from a clean checkout.
+the two whole runs one after the other (d900eec), as the run of da07b07 did in full.
 
 The verdicts, as the two runs printed them::
 
