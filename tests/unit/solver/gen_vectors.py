@@ -2,6 +2,7 @@
 """Solver unit-bench scripts from the reference model"""
 
 import argparse
+import copy
 import math
 import os
 import random
@@ -26,6 +27,8 @@ MASK40 = (1 << 40) - 1
 #   A cycles       wait until that many cycles after the mark
 #   N cycles count quiet window: wait until the expected solutions and lookups have come, then until that many
 #                  cycles after the mark no solution and no lookup start, and exactly count solutions since the mark
+#   G              mark: wait for the sequencer's next load start, which becomes the reference of A and N
+#   O count        overrun pulses since the start, checked
 class Script:
     def __init__(self, name, geometry, profiles):
         self.name = name
@@ -94,6 +97,12 @@ class Script:
 
     def quiet(self, cycles, count):
         self.emit("N", "%x" % cycles, "%x" % count)
+
+    def mark_load(self):
+        self.emit("G")
+
+    def overruns(self, count):
+        self.emit("O", "%x" % count)
 
     def save(self, folder):
         path = os.path.join(folder, self.name + ".txt")
@@ -289,6 +298,56 @@ def toggle():
     return script
 
 
+def loadstop():
+    """SOLVE_EN cleared inside the load of a held frame, and a frame accepted before that load ends (clk cycles from
+    frame P's acceptance, L the start of frame N's load): 0 frame P starts, 60 frame N is held, L N's load starts once
+    P's lookup ends, L + 10 SOLVE_EN falls, L + 16 frame B is accepted with SOLVE_EN low, then no frame until L + 2000.
+    L is 884, 791 and 748 at LANES 2, 3 and 4 (the bench's own figure, printed by G in the run.sh run), so the bench
+    finds it from the sequencer's step rather than from a fixed count. B ends the load, and the sequencer goes idle
+    with neither N nor B solved, nothing sent and no overrun counted. After SOLVE_EN is set again, frame C gives a
+    lookup from the solution registers and then the first solution (bits 9 and 8)."""
+    script = Script("loadstop", sm.example_geometry(16), sm.example_profiles(16))
+    script.load_cal(check=())
+    script.enable(True)
+    for n in range(4):
+        script.frame(script.lengths(moving(n * 1e-5)))
+    script.emit("Q", "frame P, held N, SOLVE_EN low inside N's load, B while low")
+    solutions = script.solutions
+    script.frame(script.lengths(moving(4e-5)), then=None)
+    assert script.solutions == solutions + 1
+    status = int(script.lines[-1].split()[-1], 16)
+    assert status & 0x300 == 0x100, "frame P must give a valid solution that is not a first one"
+
+    # Name the solutions of N and B, to identify a stray one in the log
+    held = script.lengths(moving(5e-5))
+    stray = script.lengths(moving(6e-5))
+    for name, lengths in (("N", held), ("B", stray)):
+        words, status = copy.deepcopy(script.model).sample(lengths)
+        script.emit("Q", "not to come: a solution of %s, status %03x, words" % (name, status),
+                    *("%08x" % w for w in words))
+
+    script.mark()
+    script.at(60)
+    script.frame(held, solved=False, then=None)
+    script.mark_load()
+    script.at(10)
+    script.enable(False)
+    script.at(16)
+    script.frame(stray, then=None)
+    script.quiet(2000, 0)
+    script.overruns(0)
+
+    script.emit("Q", "frame C after the enable")
+    script.enable(True)
+    script.frame(script.lengths(moving(7e-5)))
+    status = int(script.lines[-2].split()[-1], 16)
+    assert status & 0x300 == 0x300, "frame C must give a valid first solution"
+    for n in range(8, 11):
+        script.frame(script.lengths(moving(n * 1e-5)))
+    script.overruns(0)
+    return script
+
+
 def host():
     script = Script("host", sm.example_geometry(14), sm.example_profiles(14))
     script.load_cal(check=())
@@ -307,6 +366,7 @@ def host():
 
 SCRIPTS = {"basic": basic, "index": index_still, "travel": travel, "invalid": invalid, "singular": singular,
            "clamp": clamp, "overrun": overrun, "reset": resets, "host": host, "toggle": toggle,
+           "loadstop": loadstop,
            "random1": lambda: random_motion(1), "random2": lambda: random_motion(2),
            "random3": lambda: random_motion(3)}
 

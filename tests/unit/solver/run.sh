@@ -9,7 +9,7 @@ RTL="rtl/seq_ctrl.sv rtl/work_rf.sv rtl/solver_mux4.sv rtl/mac_lane.sv rtl/recip
 CELLS="tb/cells/sg13g2_slgcp_1.v tests/unit/solver/sg13g2_mux4_1.v"
 SRAM_MODELS="$SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 VERILATOR="verilator --binary --timing -j 3 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN"
-SCRIPTS="basic random1 random2 random3 index travel invalid singular clamp overrun reset host toggle"
+SCRIPTS="basic random1 random2 random3 index travel invalid singular clamp overrun reset host toggle loadstop"
 passed=0
 failed=0
 
@@ -29,7 +29,7 @@ bench() {
   shift
   if timeout 600 "$@" > "$OUT/logs/$name.log" 2>&1 && grep -q "^PASS" "$OUT/logs/$name.log" &&
      ! grep -q -E "^(FAIL|ERROR)" "$OUT/logs/$name.log"; then
-    grep -E "latency|busy|held|pivots|quiet" "$OUT/logs/$name.log"
+    grep -E "latency|busy|held|pivots|quiet|load start|overrun pulses" "$OUT/logs/$name.log"
     record pass "$name"
   else
     grep -E "^(FAIL|ERROR)" "$OUT/logs/$name.log" | head -5
@@ -91,6 +91,17 @@ if [ -x "$OUT/obj3/Vsolver_tb" ] && timeout 600 "$OUT/obj3/Vsolver_tb" +vectors=
   record pass "flipped expectation is caught"
 else
   record fail "flipped expectation went unnoticed (log $OUT/logs/negative.log)"
+fi
+
+# The overrun count must be checked too: with SOLVE_EN left high, B in loadstop restarts the load as an overrun
+echo "== negative control, overrun count"
+grep -v "^E 0$" "$OUT/vectors/loadstop.txt" > "$OUT/vectors/loadstop_enabled.txt"
+if [ -x "$OUT/obj3/Vsolver_tb" ] && timeout 600 "$OUT/obj3/Vsolver_tb" +vectors="$OUT/vectors/loadstop_enabled.txt" \
+     > "$OUT/logs/negative_overrun.log" 2>&1; grep -q "^FAIL" "$OUT/logs/negative_overrun.log" &&
+     grep -q "1 overrun pulses since the start, expected 0" "$OUT/logs/negative_overrun.log"; then
+  record pass "unexpected overrun is caught"
+else
+  record fail "unexpected overrun went unnoticed (log $OUT/logs/negative_overrun.log)"
 fi
 
 echo "$passed passed, $failed failed"

@@ -253,6 +253,7 @@ module solver_tb;
   int mark_cycle = 0;
   int mark_solutions = 0;
   int quiet = 0;
+  int load_cycle = -1;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -343,10 +344,14 @@ module solver_tb;
   // Quiet window: no solution and no lookup start
   always @(posedge clk) begin
     if (quiet != 0) begin
-      if (sol_valid)
-        fail($sformatf("solution in a quiet window, %0d cycles after the mark, status %08x, words %08x %08x %08x",
-                       cycle - mark_cycle, sol_status, sol_pose_flat[31:0], sol_pose_flat[63:32],
-                       sol_pose_flat[95:64]));
+      if (sol_valid) begin
+        string words;
+        words = "";
+        for (int c = 0; c < 6; c++)
+          words = {words, $sformatf(" %08x", sol_pose_flat[32 * c +: 32])};
+        fail($sformatf("solution in a quiet window, %0d cycles after the mark, status %08x, words%s",
+                       cycle - mark_cycle, sol_status, words));
+      end
       if (map_start && !map_busy)
         fail($sformatf("lookup start in a quiet window, %0d cycles after the mark", cycle - mark_cycle));
     end
@@ -464,6 +469,32 @@ module solver_tb;
             fail($sformatf("already %0d cycles after the mark, later than %0d", cycle - mark_cycle, cycles));
           while (cycle < mark_cycle + int'(cycles))
             @(posedge clk);
+        end
+        "G": begin
+          int from;
+          int waited;
+          from = load_cycle;
+          waited = 0;
+          while (load_cycle == from && waited < 20000) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (load_cycle == from) begin
+            fail("no load start within 20000 cycles");
+          end else begin
+            $display("  load start %0d cycles after the mark", load_cycle - mark_cycle);
+            mark_cycle = load_cycle;
+            mark_solutions = solutions_seen;
+          end
+        end
+        "O": begin
+          int unsigned count;
+          if ($sscanf(line.substr(2, line.len() - 1), "%h", count) != 1)
+            fail({"unreadable line: ", line});
+          if (overruns != int'(count))
+            fail($sformatf("%0d overrun pulses since the start, expected %0d", overruns, count));
+          else
+            $display("  overrun pulses %0d, expected %0d", overruns, count);
         end
         "N": begin
           int unsigned cycles;
@@ -589,9 +620,14 @@ module solver_tb;
     end
   end
 
+  // Cycle at which the sequencer last entered its load step
   logic [4:0] step_seen = '0;
+  logic loading = 1'b0;
   always @(posedge clk) begin
     step_seen <= u_seq.step;
+    loading <= u_seq.step.name() == "S_LOAD";
+    if (u_seq.step.name() == "S_LOAD" && !loading)
+      load_cycle <= cycle;
     if (trace != 0 && u_seq.step != step_seen)
       $display("STEP %0d %s it%0d col%0d", cycle, u_seq.step.name(), u_seq.iteration, u_seq.col);
   end
