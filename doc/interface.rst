@@ -68,9 +68,9 @@ more than 2^31 counts between two accepted frames therefore cannot be followed.
 
 Accepted frames update the lengths whether or not the solver is enabled. While the solver is enabled, each accepted
 frame starts a solution. If a frame is accepted while a solution or the following map lookup is still running, it is
-held and its solution starts when the lookup ends. If another frame is accepted while one is held, or within the
-first 23 cycles of a solution while the sequencer is still loading the lengths, the older frame is replaced and counted
-in OVERRUNS.
+held and its solution starts when the lookup ends. While the solver is enabled, if another frame is accepted while
+one is held, or within the first 23 cycles of a solution while the sequencer is still loading the lengths, the older
+frame is replaced and counted in OVERRUNS.
 
 Position link
 -------------
@@ -248,7 +248,9 @@ After rst_n the solver is disabled. Load the profiles and the calibration memory
 frame accepted after that starts a map lookup from the solution registers (zero-order prediction) and then the first
 solution, which has status bit 9 set. When SOLVER_RST clears with SOLVE_EN set, the solver starts as after setting
 SOLVE_EN: the first frame accepted runs the lookup from the cleared registers, and its solution has status bit 9 set.
-Clearing SOLVE_EN lets a running solution finish and send its frame, and drops a held frame.
+Clearing SOLVE_EN lets a running solution finish and send its frame, and drops a held frame. A frame accepted while
+SOLVE_EN is low within the first 23 cycles of a solution, while the lengths are still loading, ends that solution:
+no position frame comes from it or from the new frame, and OVERRUNS does not count it.
 
 Set SOLVE_EN only while the stage lies within the solver's offset limits of the solution registers, which after rst_n
 and SOLVER_RST hold the zero pose. The solver chapter gives the limits under "Limits". Beyond them the iteration can

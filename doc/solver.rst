@@ -223,7 +223,8 @@ The sequencer holds one frame. A frame accepted while it is idle starts the solu
 in, else when they arrive. A frame accepted while a solution or its lookup runs is held, and a newer frame replaces
 it and pulses seq_overrun. The lengths are read from the receiver during the 23 cycles of the load step. A frame
 accepted then restarts the load with the newer lengths and also counts as an overrun, because the lengths of the
-frame being loaded are already gone.
+frame being loaded are already gone. While solve_en is low, such a frame ends the load instead and the sequencer
+goes idle: neither frame is solved, nothing is sent and seq_overrun does not pulse.
 
 A solution with no flagged pivot in either iteration is valid. Its status word holds the flags of iteration 2 in bits
 5:0, valid in bit 8 and first in bit 9. Bits 31:10 are zero from the solver. When a valid solution is committed,
@@ -291,8 +292,9 @@ No running sums                        e_i = 16 L_i - M_i(S) at 48 bits, with M 
 Invalid solution not committed         with a flagged pivot the solution is sent, then taken off the     invalid, singular
                                        registers again
 Nothing before solve_en, first         frames ignored while disabled, a held frame dropped when it       basic, reset, clamp,
-solution flagged, spot clamped         clears, zero-order prediction, status bit 9, spots clamped to      toggle
-                                       points 0 to 510
+solution flagged, spot clamped         clears, a load ended by a frame accepted while it is low,          toggle, loadstop
+                                       zero-order prediction, status bit 9, spots clamped to points 0
+                                       to 510
 Lengths and solution outside lanes     40-bit lengths and 48-bit registers in the sequencer, products    travel
                                        shifted by 0 to 24 bits
 =====================================  ================================================================  =====================
@@ -461,7 +463,7 @@ results. It compares every solution word and status bit. A copy of one script wi
 scripts cover a moving stage at idle-spaced and 1,150-cycle intervals, random motion and index drift, an index change
 with a still stage, travel past 2^32 counts, an invalid solution and a singular geometry, spots beyond the profile's
 ends, held and replaced frames and a frame during the load, a solver reset in mid-solution, solve_en cleared during
-a solution, and host accesses during solutions.
+a solution and inside a held frame's load with a frame accepted then, and host accesses during solutions.
 
 The model self-test (``tests/unit/solver/model_selftest.py``) follows a moving stage against the float model
 ``truth`` within 1 count and 1.5e-9 rad, with whole-count lengths. It also covers the review cases and the

@@ -248,7 +248,8 @@ scenario run rx_wake scales its uneven gaps with the interval. ``design_fast.jso
 ``DESIGN=design_fast.json tests/run_bench.sh`` runs the bench on them.
 
 A frame accepted while a sample loads its lengths replaces that sample, counts as an overrun and restarts the load,
-so the newer frame's sample starts at its own commit.
+so the newer frame's sample starts at its own commit. With SOLVE_EN low, such a frame ends the sample unsolved; the
+model takes that case as ambiguous, since it gave the sample to the solver model when SOLVE_EN fell.
 
 The saturated burst of the workload run keeps the solver busy, so which frames are held and which are replaced
 depends on how long a sample takes, which the specification leaves open. From its first frame on, the model takes

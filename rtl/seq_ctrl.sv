@@ -1177,6 +1177,11 @@ module seq_ctrl #(
         draining    <= drains(go);
         lead_active <= lane_kind(go) && !drains(go);
       end
+
+      // A frame accepted while solve_en is low ends a load: its lengths have replaced the ones being loaded, and
+      // the solver takes no frame then. A load keeps the other step counters at zero, so only the step changes.
+      if (step == S_LOAD && rx_frame_ok && !solve_en)
+        step <= S_IDLE;
     end
   end
 

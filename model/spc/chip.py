@@ -479,6 +479,12 @@ class Chip:
                         return
                     raise Ambiguous("phase frame %d accepted at the edge of a solver reset" % frame_id)
         if not self.enabled:
+            live = self._live()
+            if live and accept[1] >= live[-1].start[0] + self.cycles(LOAD[0]) and \
+                    accept[0] <= live[-1].start[1] + self.cycles(LOAD[1]):
+                # Such a frame ends the load unsolved, and the sample was given to the model when SOLVE_EN fell
+                raise Ambiguous("phase frame %d accepted with SOLVE_EN low in or at the load of phase frame %d"
+                                % (frame_id, live[-1].frame_id))
             self._commit(force=True)
             if self._solver().sample(lengths) is not None:
                 raise AssertionError("the solver model answered a sample while disabled")
