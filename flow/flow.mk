@@ -127,9 +127,10 @@ $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb $(call stamp,route)
 	$(ORFS) do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
 
-# Release 3.1 is release 3.0's layout with the held-frame fix as a functional ECO. Release 3.0 is rebuilt from its
-# commit by its own scripts under build/base, which needs the checkout's history, and the ECO adds the fix's one gate
-# to its routed database. The synthesised netlist of this RTL stays the reference of sign-off's equivalence check.
+# Release 3.2 is release 3.0's layout with two functional ECOs, the held-frame fix and the load stop. Release 3.0 is
+# rebuilt from its commit by its own scripts under build/base, which needs the checkout's history, and the ECOs add
+# their gates to its routed database. The synthesised netlist of this RTL stays the reference of sign-off's
+# equivalence check.
 RELEASE_BASE := 62d60b1
 BASE_DIR     := $(SPC_ROOT)/build/base
 BASE_RESULTS := $(BASE_DIR)/build/flow/results/ihp-sg13g2/spc/base
@@ -146,12 +147,10 @@ $(BASE_RESULTS)/5_2_route.odb $(BASE_RESULTS)/6_final.def &: $(BASE_DIR)/Makefil
 	grep -E "^ECO|^worst slack" $(BASE_DIR)/build/flow/logs/ihp-sg13g2/spc/base/5_2_eco.log
 
 # Held-frame ECO: the held-frame flag's next state ANDed with solve_en, placed and routed on release 3.0's routed
-# database, as the ECO of a full layout run (flow/eco.tcl) would otherwise write it
-eco: $(RESULTS)/5_2_route.odb
-
+# database (release 3.1)
 STAMP_held_frame = flow/held_frame_eco.tcl tools/eco_routing.tcl
 
-$(RESULTS)/5_2_route.odb: $(BASE_RESULTS)/5_2_route.odb $(BASE_RESULTS)/6_final.def $(SYNTH_NETLIST) \
+$(RESULTS)/5_2_held_frame.odb: $(BASE_RESULTS)/5_2_route.odb $(BASE_RESULTS)/6_final.def $(SYNTH_NETLIST) \
     $(call stamp,held_frame)
 	mkdir -p $(RESULTS) $(FLOW_BUILD)/logs/ihp-sg13g2/spc/base $(REPORTS)
 	cp $(BASE_RESULTS)/5_2_route.odb $(RESULTS)/held_frame_start.odb
@@ -159,6 +158,17 @@ $(RESULTS)/5_2_route.odb: $(BASE_RESULTS)/5_2_route.odb $(BASE_RESULTS)/6_final.
 	cp $(BASE_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v
 	$(ORFS) run RUN_SCRIPT=$(SPC_ROOT)/flow/held_frame_eco.tcl RUN_LOG_NAME_STEM=5_2_held_frame > /dev/null
 	grep -E "^Held frame|^worst slack" $(FLOW_BUILD)/logs/ihp-sg13g2/spc/base/5_2_held_frame.log
+
+# Load-stop ECO: the sequencer's step register cleared to idle by a frame accepted while solve_en is low during a
+# load, on release 3.1's routed database, as the ECO of a full layout run (flow/eco.tcl) would otherwise write it
+eco: $(RESULTS)/5_2_route.odb
+
+STAMP_load_stop = flow/load_stop_eco.tcl tools/eco_routing.tcl
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_held_frame.odb $(call stamp,load_stop)
+	cp $(RESULTS)/5_2_held_frame.odb $(RESULTS)/load_stop_start.odb
+	$(ORFS) run RUN_SCRIPT=$(SPC_ROOT)/flow/load_stop_eco.tcl RUN_LOG_NAME_STEM=5_2_load_stop > /dev/null
+	grep -E "^Load stop|^worst slack" $(FLOW_BUILD)/logs/ihp-sg13g2/spc/base/5_2_load_stop.log
 
 fill: $(RESULTS)/5_route.odb
 

@@ -54,4 +54,4 @@ report_checks -to $flag_d -path_delay max -format full_clock_expanded -digits 3
 report_checks -to $flag_d -path_delay min -format full_clock_expanded -digits 3
 check_placement
 
-write_db $::env(RESULTS_DIR)/5_2_route.odb
+write_db $::env(RESULTS_DIR)/5_2_held_frame.odb

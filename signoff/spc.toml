@@ -11,12 +11,13 @@ synth = "build/flow/synth/spc_chip.v"
 def = "build/flow/results/ihp-sg13g2/spc/base/6_final.def"
 gds = "build/flow/spc_chip.gds"
 
-# Release 3.1 is release 3.0's layout with one gate added by a functional ECO (flow/held_frame_eco.tcl)
+# Release 3.2 is release 3.0's layout with gates added by two functional ECOs (flow/held_frame_eco.tcl,
+# flow/load_stop_eco.tcl)
 [frozen]
 start = "build/base/build/flow/results/ihp-sg13g2/spc/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "netlist", "clock_tree"]
-except = ["held_frame_gate", "u_core.u_seq.pending$_DFFE_PP0P_"]
-reason = "the ECO adds the AND gate held_frame_gate, which clears the held-frame flag while solve_en is low, and moves the flag's D pin onto it"
+except = ["held_frame_gate", "u_core.u_seq.pending$_DFFE_PP0P_", "load_stop_*", "u_core.u_seq.step*", "clockgate$_75"]
+reason = "the first ECO adds the AND gate held_frame_gate, which clears the held-frame flag while solve_en is low, and moves the flag's D pin onto it; the second adds the nine load_stop cells, which send the step register to idle on a frame accepted with solve_en low during a load, and moves the step bits' D pins and their clock gate's enable onto them"
 
 # The input pads' fall delay follows the board's edge rate, so each mode is run at both ends of the board's
 # range of 0.12 to 3.0 ns (10 to 90%): once as it stands and once with -D input_edge_ns=0.12.
