@@ -56,4 +56,9 @@ release 3.1, 44dcc08  sign-off spc_fast,     0.000   0.000   +0.047  0         0
 release 3.1, da07b07  sign-off spc, OPEN     0.000   0.000   +0.047  0         0       1,220,218   ``16-release-3.1-signoff.rst``
 release 3.1, da07b07  sign-off spc_fast,     0.000   0.000   +0.047  0         0       1,220,218   ``16-release-3.1-signoff.rst``
                       OPEN
+load-stop ECO, dev    ECO routed; sign-off   0.000   0.000   +0.093  0         0       1,220,300   ``17-release-3.2.rst``
+                      logic, PASS
+release 3.2, f7ecbef  sign-off spc, OPEN     0.000   0.000   +0.047  0         0       1,220,300   ``17-release-3.2.rst``
+release 3.2, f7ecbef  sign-off spc_fast,     0.000   0.000   +0.047  0         0       1,220,300   ``17-release-3.2.rst``
+                      OPEN
 ====================  =====================  ======  ======  ======  ========  ======  ==========  ==========================
