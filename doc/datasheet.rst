@@ -7,10 +7,10 @@ beam-to-mirror geometry by two Newton iterations on two multiply-accumulate lane
 on a second link at a third of the core clock. An SPI port loads the mirror profiles and calibration constants.
 The die is 2,505 um square with 56 pads (14 a side, 20 of them supply) and nine SRAMs.
 
-This sheet describes release 3.1: release 3.0's chip, in two speed grades on one layout, 115 MHz and 125 MHz,
-with the solver's held frame mended by a one-gate ECO. The function, pins, memories and cycle figures are the same
-at both grades. Every figure below comes from release 3.1's ``make signoff`` run of commit da07b07
-(``runs/16-release-3.1-signoff.rst``): the chip built from a clean checkout, the ``signoff`` command's reports on
+This sheet describes release 3.2: release 3.0's chip, in two speed grades on one layout, 115 MHz and 125 MHz,
+with two mends of the solver's handling of SOLVE_EN made by functional ECOs. The function, pins, memories and cycle
+figures are the same at both grades. Every figure below comes from release 3.2's ``make signoff`` run of commit
+f7ecbef (``runs/17-release-3.2.rst``): the chip built from a clean checkout, the ``signoff`` command's reports on
 its layout at both grades, and the project's own checks of the same layout at both grades, which ``make signoff``
 runs. Power figures use the typical corner, at which the SRAMs have their own models.
 
@@ -59,7 +59,7 @@ Hold, both modes                            slack >= 0            +0.227        
 Input edges 0.12 to 3.0 ns                  timing at both ends   met                        met                        all
 Full-load standard-cell power               16.3 mW               13.01 mW                   14.12 mW                   typical
 Idle standard-cell power against full load  15%                   9.1%                       8.9%                       typical
-Sign-off's power over the testbench run     13.0 mW (goal)        11.81 mW                   12.56 mW                   typical
+Sign-off's power over the testbench run     13.0 mW (goal)        11.81 mW                   12.55 mW                   typical
 Static IR drop per rail                     3%                    0.08% VDD and VSS          0.08% VDD and VSS          typical
 Latency                                     1,000 cycles          757 cycles                 758 cycles                 bench
 Solution interval                           1,150 cycles          1,150 (capacity 874)       1,150 (capacity 874)       bench
@@ -95,9 +95,9 @@ Full load, standard cells                       13.01 mW (release 2.0:      14.1
 Full load, SRAMs and pads                       0.11 mW and 8.69 mW         0.12 mW and 9.44 mW
 Idle (links idle, SPI quiet), standard cells    1.18 mW (release 2.0:       1.26 mW
                                                 1.29 mW)
-Sign-off's power over the testbench run         11.81 mW (pads 6.52)        12.56 mW (pads 7.06)
+Sign-off's power over the testbench run         11.81 mW (pads 6.52)        12.55 mW (pads 7.06)
 Clock gates                                     588, five at the root       the same
-Standard-cell area, placed and routed           1,220,209 um2 (own check)   the same layout
+Standard-cell area, placed and routed           1,220,300 um2 (own check)   the same layout
 ==============================================  ==========================  ==========================
 
 Full-load and idle power come from the testbench's workload run on the final netlist at the grade's clock and
