@@ -47,12 +47,17 @@ test ci:
 # --record for the run whose figures are kept, or --release for the release bars. The project's own checks of both
 # grades run first, and each of their misses must stand in signoff/pending under its key. The timing at the sharp
 # end of the board's edge range runs next for each grade, and its verdict counts too. The whole runs go one after
-# the other, since two side by side ran a 48 GB machine out of memory with nothing else running. Releases 1.0 to
-# 3.0 are rebuilt from their release commit (README).
+# the other, since two side by side ran a 48 GB machine out of memory with nothing else running. Before them the
+# chip GDS is held to rule TM2.bR, which sign-off's DRC does not run, and the final layout's TopMetal supply shapes
+# to those that the grid script draws. Releases 1.0 to 3.0 are rebuilt from their release commit (README).
 GRADE_CHECKS := 115=build/checks 125=build/checks_fast
 
 signoff: gds
 	status=0; mkdir -p build/signoff; \
+	$(MAKE) --no-print-directory check-tm2-space > build/signoff/tm2_space.log 2>&1 || status=1; \
+	tail -1 build/signoff/tm2_space.log; \
+	$(MAKE) --no-print-directory ring-check > build/signoff/ring_check.log 2>&1 || status=1; \
+	tail -1 build/signoff/ring_check.log; \
 	pids=; \
 	for grade in $(GRADE_CHECKS); do \
 	  $(MAKE) --no-print-directory checks GRADE=$${grade%%=*} > build/signoff/checks_$${grade%%=*}.log 2>&1 & \

@@ -35,6 +35,9 @@ export SRAM_ARRANGEMENT  ?= corners
 export SRAM_ESCAPE        = 120
 export CAL_SRAM_LIFT      = 100
 export CORE_RING_WIDTH    = 10.0
+# Gap between the core ring's two TopMetal2 sides, 5.0 um by the kit's recommended rule TM2.bR; release 3.0's
+# layout, built with 3.0 um, gets it from flow/ring_eco.tcl
+export CORE_RING_TM2_SPACING = 5.0
 export MACRO_ROW_HALO     = 4
 export REMOVE_ABC_BUFFERS = 1
 export SKIP_REPAIR_TIE_FANOUT = 0

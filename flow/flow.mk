@@ -127,9 +127,9 @@ $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb $(call stamp,route)
 	$(ORFS) do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
 
-# Release 3.2 is release 3.0's layout with two functional ECOs, the held-frame fix and the load stop. Release 3.0 is
-# rebuilt from its commit by its own scripts under build/base, which needs the checkout's history, and the ECOs add
-# their gates to its routed database. The synthesised netlist of this RTL stays the reference of sign-off's
+# Release 3.3 is release 3.0's layout with two functional ECOs, the held-frame fix and the load stop, and the core
+# ring's ECO. Release 3.0 is rebuilt from its commit by its own scripts under build/base, which needs the
+# checkout's history, and the ECOs edit its routed database. The synthesised netlist of this RTL stays the reference of sign-off's
 # equivalence check.
 RELEASE_BASE := 62d60b1
 BASE_DIR     := $(SPC_ROOT)/build/base
@@ -165,10 +165,44 @@ eco: $(RESULTS)/5_2_route.odb
 
 STAMP_load_stop = flow/load_stop_eco.tcl tools/eco_routing.tcl
 
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_held_frame.odb $(call stamp,load_stop)
+$(RESULTS)/5_2_load_stop.odb: $(RESULTS)/5_2_held_frame.odb $(call stamp,load_stop)
 	cp $(RESULTS)/5_2_held_frame.odb $(RESULTS)/load_stop_start.odb
 	$(ORFS) run RUN_SCRIPT=$(SPC_ROOT)/flow/load_stop_eco.tcl RUN_LOG_NAME_STEM=5_2_load_stop > /dev/null
 	grep -E "^Load stop|^worst slack" $(FLOW_BUILD)/logs/ihp-sg13g2/spc/base/5_2_load_stop.log
+
+# Core ring ECO: the outer ring's TopMetal2 sides moved out to CORE_RING_TM2_SPACING from the inner ring's, which
+# release 3.0's layout has at 3.0 um; supply shapes only
+STAMP_ring = flow/ring_eco.tcl flow/config.mk
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_load_stop.odb $(call stamp,ring)
+	cp $(RESULTS)/5_2_load_stop.odb $(RESULTS)/ring_start.odb
+	$(ORFS) run RUN_SCRIPT=$(SPC_ROOT)/flow/ring_eco.tcl RUN_LOG_NAME_STEM=5_2_ring > /dev/null
+	grep -E "^Core ring" $(FLOW_BUILD)/logs/ihp-sg13g2/spc/base/5_2_ring.log
+
+# The final layout's TopMetal1 and TopMetal2 supply shapes against those that flow/pdn.tcl draws on release 3.0's
+# floorplan (before its grid): the ECO must leave the grid as the grid script now builds it
+.PHONY: ring-check
+RING_CHECK_DIR = $(FLOW_BUILD)/ring_check
+ring-check: $(RESULTS)/6_final.gds flow/pdn_reference.tcl flow/pdn.tcl scripts/compare_supply_shapes.py
+	rm -rf $(RING_CHECK_DIR)
+	mkdir -p $(RING_CHECK_DIR)
+	cd $(RING_CHECK_DIR) && SPC_ROOT=$(SPC_ROOT) PDN_REFERENCE_START=$(BASE_RESULTS)/2_3_floorplan_tapcell.odb \
+	  PDN_REFERENCE_DEF=$(RING_CHECK_DIR)/pdn_reference.def \
+	  CORE_RING_WIDTH=$$(sed -n 's/^export CORE_RING_WIDTH *= *//p' $(SPC_ROOT)/flow/config.mk) \
+	  CORE_RING_TM2_SPACING=$$(sed -n 's/^export CORE_RING_TM2_SPACING *= *//p' $(SPC_ROOT)/flow/config.mk) \
+	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit $(SPC_ROOT)/flow/pdn_reference.tcl > pdn_reference.log 2>&1 \
+	  || { tail -20 $(RING_CHECK_DIR)/pdn_reference.log; exit 1; }
+	python3 scripts/compare_supply_shapes.py $(RING_CHECK_DIR)/pdn_reference.def $(RESULTS)/6_final.def \
+	  --nets VDD VSS --layers TopMetal1 TopMetal2 > $(RING_CHECK_DIR)/compare.txt; \
+	  status=$$?; head -3 $(RING_CHECK_DIR)/compare.txt; exit $$status
+
+# Rule TM2.bR (TopMetal2 space beside wide lines) on the chip GDS, which sign-off's DRC does not run. The GDS is
+# not a prerequisite, so that the check never starts the flow; without it the check fails.
+.PHONY: check-tm2-space
+check-tm2-space: scripts/check_tm2_space.py
+	mkdir -p $(FLOW_BUILD)
+	$(PYTHON_EXE) scripts/check_tm2_space.py $(CHIP_GDS) --top spc_chip --threads $(LAYOUT_THREADS) \
+	  --out $(FLOW_BUILD)/tm2_space.txt
 
 fill: $(RESULTS)/5_route.odb
 

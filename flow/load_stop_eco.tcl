@@ -156,4 +156,4 @@ foreach end $ends {
 }
 check_placement
 
-write_db $::env(RESULTS_DIR)/5_2_route.odb
+write_db $::env(RESULTS_DIR)/5_2_load_stop.odb

@@ -14,10 +14,11 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid fed by the pads through the ring
+# Core grid fed by the pads through the ring. The ring's TopMetal2 sides are wider than 5 um and as long as the
+# core, so the kit's recommended rule TM2.bR sets their gap (CORE_RING_TM2_SPACING); TopMetal1 has no such rule.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $::env(CORE_RING_WIDTH) -spacings 3.0 \
-  -core_offsets 5.0 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $::env(CORE_RING_WIDTH) \
+  -spacings [list 3.0 $::env(CORE_RING_TM2_SPACING)] -core_offsets 5.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring

@@ -11,8 +11,9 @@ synth = "build/flow/synth/spc_chip.v"
 def = "build/flow/results/ihp-sg13g2/spc/base/6_final.def"
 gds = "build/flow/spc_chip.gds"
 
-# Release 3.2 is release 3.0's layout with gates added by two functional ECOs (flow/held_frame_eco.tcl,
-# flow/load_stop_eco.tcl)
+# Release 3.3 is release 3.0's layout with gates added by two functional ECOs (flow/held_frame_eco.tcl,
+# flow/load_stop_eco.tcl) and the core ring's VDD sides moved on TopMetal2 by a third (flow/ring_eco.tcl), whose
+# supply shapes none of the kept items holds
 [frozen]
 start = "build/base/build/flow/results/ihp-sg13g2/spc/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "netlist", "clock_tree"]

@@ -92,6 +92,7 @@ step decap-check bash tests/decap/run.sh
 step power-breakdown-check bash tests/power_breakdown/run.sh
 step check-misses-check bash tests/check_misses/run.sh
 step tm2-space-check bash tests/tm2_space/run.sh
+step supply-shapes-check bash tests/supply_shapes/run.sh
 
 # Synthesis, and the equivalence of its netlist with the RTL beside the layout
 step synthesis make --no-print-directory synth
