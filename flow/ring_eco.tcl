@@ -1,10 +1,10 @@
 # Core ring ECO on the routed database. The kit's rule TM2.bR (one of its recommended rules) asks for 5.0 um
 # between TopMetal2 lines where one of them is wider than 5.0 um over a parallel run of more than 50 um. The core
-# ring's TopMetal2 sides are 10 um wide and as long as the core, and the two nets' sides stood 3.0 um apart. The
-# outer net's TopMetal2 sides move outward until the gap is CORE_RING_TM2_SPACING, and the outer net's TopMetal1
-# ring sides and stripes that ended on them are lengthened to their new outer edge, with their TopMetal1 to
-# TopMetal2 vias moved along. Only supply shapes on TopMetal1 and TopMetal2 outside the core change: no cell,
-# signal wire, via below TopMetal1 or pin moves.
+# ring's TopMetal2 sides are 10 um wide and as long as the core, and in release 3.0's layout, which make gds
+# rebuilds, the two nets' sides are 3.0 um apart. The outer net's TopMetal2 sides move outward until the gap is
+# CORE_RING_TM2_SPACING, and the outer net's TopMetal1 ring sides and straps that end on their outer edge are
+# lengthened to the new outer edge, with their TopMetal1 to TopMetal2 vias moved along. Only supply shapes on
+# TopMetal1 and TopMetal2 outside the core change: no cell, signal wire, via below TopMetal1 or pin moves.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ring_start.odb 5_1_grt.sdc

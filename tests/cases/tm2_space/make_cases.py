@@ -31,7 +31,8 @@ def write(folder, name, boxes, sub_boxes=(), placements=(), layers=None):
 def main():
     folder = Path(sys.argv[1])
     folder.mkdir(parents=True, exist_ok=True)
-    # Two 10 um lines over 200 um, 3 um apart, as the core ring's sides stood: one marker at (100, 11.5)
+    # Two 10 um lines over 200 um, 3 um apart, like the core ring's sides in release 3.0's layout: one marker at
+    # (100, 11.5)
     write(folder, "wide_3um", [(TM2, (0, 0, 200, 10)), (TM2, (0, 13, 200, 23))])
     # The same at the rule's 5.0 um
     write(folder, "wide_5um", [(TM2, (0, 0, 200, 10)), (TM2, (0, 15, 200, 25))])
