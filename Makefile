@@ -48,8 +48,9 @@ test ci:
 # grades run first, and each of their misses must stand in signoff/pending under its key. The timing at the sharp
 # end of the board's edge range runs next for each grade, and its verdict counts too. The whole runs go one after
 # the other, since two side by side ran a 48 GB machine out of memory with nothing else running. Before them the
-# chip GDS is held to rule TM2.bR, which sign-off's DRC does not run, and the final layout's TopMetal supply shapes
-# to those that the grid script draws. Releases 1.0 to 3.0 are rebuilt from their release commit (README).
+# chip GDS is held to rule TM2.bR, whose form in the kit's deck finds no marker where it should, and the final
+# layout's TopMetal supply shapes to those that the grid script draws. Releases 1.0 to 3.0 are rebuilt from their
+# release commit (README).
 GRADE_CHECKS := 115=build/checks 125=build/checks_fast
 
 signoff: gds

@@ -196,8 +196,9 @@ ring-check: $(RESULTS)/6_final.gds flow/pdn_reference.tcl flow/pdn.tcl scripts/c
 	  --nets VDD VSS --layers TopMetal1 TopMetal2 > $(RING_CHECK_DIR)/compare.txt; \
 	  status=$$?; head -3 $(RING_CHECK_DIR)/compare.txt; exit $$status
 
-# Rule TM2.bR (TopMetal2 space beside wide lines) on the chip GDS, which sign-off's DRC does not run. The GDS is
-# not a prerequisite, so that the check never starts the flow; without it the check fails.
+# Rule TM2.bR (TopMetal2 space beside wide lines) on the chip GDS, whose form in the kit's deck, as sign-off's DRC
+# runs it, finds no marker on two 10 um lines 3 um apart. The GDS is not a prerequisite, so that the check never
+# starts the flow; without it the check fails.
 .PHONY: check-tm2-space
 check-tm2-space: scripts/check_tm2_space.py
 	mkdir -p $(FLOW_BUILD)

@@ -3,9 +3,9 @@
 
 The rule (IHP SG13G2 layout rules, TopMetal2 section): the space between TopMetal2 lines is at least 5.0 um where
 at least one of them is wider than 5.0 um and their parallel run is more than 50.0 um. Sign-off's DRC runs the
-kit's deck, whose own form of this rule, a separation check of TopMetal2 against its own wide part, reports
-nothing for two 10 um lines 3 um apart over 200 um, even with the recommended rules on (runs/18-release-3.3.rst),
-so this check measures the rule itself.
+kit's deck with its recommended rules, this one among them, but the deck's form of it, a separation check of
+TopMetal2 against its own wide part, reports nothing for two 10 um lines 3 um apart over 200 um
+(runs/18-release-3.3.rst), so this check measures the rule itself.
 
 TopMetal2 drawing (GDS layer 134, datatype 0) is read through the whole hierarchy and merged. The wide part is what
 survives shrinking every shape by half the width limit and growing it back, so a line exactly 5.0 um wide is not
