@@ -61,4 +61,10 @@ load-stop ECO, dev    ECO routed; sign-off   0.000   0.000   +0.093  0         0
 release 3.2, f7ecbef  sign-off spc, OPEN     0.000   0.000   +0.047  0         0       1,220,300   ``17-release-3.2.rst``
 release 3.2, f7ecbef  sign-off spc_fast,     0.000   0.000   +0.047  0         0       1,220,300   ``17-release-3.2.rst``
                       OPEN
+ring ECO, dev         own TM2.bR PASS;       n/a     n/a     n/a     n/a       n/a     1,220,300   ``18-release-3.3.rst``
+                      sign-off frozen, ir
+                      PASS
+release 3.3, e2a9092  sign-off spc, OPEN     0.000   0.000   +0.047  0         0       1,220,300   ``18-release-3.3.rst``
+release 3.3, e2a9092  sign-off spc_fast,     0.000   0.000   +0.047  0         0       1,220,300   ``18-release-3.3.rst``
+                      OPEN
 ====================  =====================  ======  ======  ======  ========  ======  ==========  ==========================
