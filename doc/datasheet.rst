@@ -7,10 +7,11 @@ beam-to-mirror geometry by two Newton iterations on two multiply-accumulate lane
 on a second link at a third of the core clock. An SPI port loads the mirror profiles and calibration constants.
 The die is 2,505 um square with 56 pads (14 a side, 20 of them supply) and nine SRAMs.
 
-This sheet describes release 3.2: release 3.0's chip, in two speed grades on one layout, 115 MHz and 125 MHz,
-with two mends of the solver's handling of SOLVE_EN made by functional ECOs. The function, pins, memories and cycle
-figures are the same at both grades. Every figure below comes from release 3.2's ``make signoff`` run of commit
-f7ecbef (``runs/17-release-3.2.rst``): the chip built from a clean checkout, the ``signoff`` command's reports on
+This sheet describes release 3.3: release 3.0's chip, in two speed grades on one layout, 115 MHz and 125 MHz,
+with two mends of the solver's handling of SOLVE_EN made by functional ECOs and its core ring's TopMetal2 sides
+5.0 um apart. The function, pins, memories and cycle figures are the same at both grades. Every figure below comes
+from release 3.3's ``make signoff`` run of commit e2a9092 (``runs/18-release-3.3.rst``): the chip built from a
+clean checkout, the ``signoff`` command's reports on
 its layout at both grades, and the project's own checks of the same layout at both grades, which ``make signoff``
 runs. Power figures use the typical corner, at which the SRAMs have their own models.
 
@@ -81,6 +82,7 @@ Position link at reset, loads within 6 pF   +-1.5 ns at the pins  not met: -0.16
 Position link at reset, loads within 4 pF   +-1.5 ns at the pins  met                                       all three
 Decap of the plan in the final layout       1,200 pF              1,203.0 pF (36,609 cells)                 typical
 DRC with seal ring and fill                 no marker             3 of 3 items pass, no marker              n/a
+TopMetal2 beside wide lines (rule TM2.bR)   5.0 um, no marker     no marker (own check)                     n/a
 LVS                                         clean                 25 of 25 items pass, decap included       n/a
 ==========================================  ====================  ========================================  ==========
 
